@@ -9,9 +9,9 @@ TOP_SDC ?= constraints/foe_top_flow.sdc
 
 .PHONY: help
 help:
-	@echo "Partition:  make synth-part floorplan-part globalplace-part place-part abstract-part REV=base|final"
-	@echo "Top:        make synth-top floorplan-top globalplace-top place-top REV=base|final"
-	@echo "Reports:    make report-part check-part ir-part report-top check-top ir-top grt-top [STAGE=3_place]"
+	@echo "Partition:  make synth-part floorplan-part globalplace-part place-part cts-part grt-part route-part final-part abstract-part REV=base|final"
+	@echo "Top:        make synth-top floorplan-top globalplace-top place-top cts-top grt-top route-top final-top REV=base|final"
+	@echo "Reports:    make report-part check-part ir-part report-top check-top ir-top grt-trial-top [STAGE=3_place]"
 	@echo "CI:         make ci-flow"
 	@echo "Now:        NUM_CORES=$(NUM_CORES) REV=$(REV)"
 
@@ -41,7 +41,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(DESIGN_$(1))/config.mk \
   WORK_HOME=$(BUILD) FLOW_VARIANT=$(REV) NUM_CORES=$(NUM_CORES) \
   VERILOG_FILES="$(RTL_$(1))" SDC_FILE=$(SDC_$(1)) \
-  DONT_USE_CELLS="$(DONT_USE)" PART_RESULTS=$(RESULTS_part)
+  DONT_USE_CELLS="$(DONT_USE)" PART_RESULTS=$(RESULTS_part) CONSTRAINTS_SDC=$(SDC_$(1))
 
 FORCE:
 
@@ -162,29 +162,80 @@ $(foreach level,$(LEVELS),$(eval $(call step,$(level),3_place.odb, \
   $(TIMING_VARIABLES) DONT_USE_CELLS,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)))
 
 # ==============================================================================
+# Clock tree, with timing repair in the hook once the constraints are read again
+# ==============================================================================
+
+CTS_VARIABLES := SKIP_CTS_REPAIR_TIMING POST_CTS_TCL CONSTRAINTS_SDC HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
+  CTS_BUF_DISTANCE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_LIST PRE_CTS_TCL DONT_USE_CELLS
+CTS_SCRIPTS_part := post_cts.tcl
+CTS_SCRIPTS_top := post_cts.tcl cts_macros.tcl
+$(foreach level,$(LEVELS),$(eval $(call step,$(level),4_cts.odb, \
+  $(RESULTS_$(level))/3_place.odb $(RESULTS_$(level))/3_place.sdc $(SDC_$(level)) \
+  $(addprefix $(SCRIPTS)/,$(CTS_SCRIPTS_$(level))) $(TIMING_$(level)), \
+  $(CTS_VARIABLES) $(TIMING_VARIABLES),do-4_1_cts do-4_cts)))
+
+# ==============================================================================
+# Routing: global route with repair, detailed route, fill cells
+# ==============================================================================
+
+ROUTE_VARIABLES := MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT GLOBAL_ROUTE_ARGS \
+  PRE_GLOBAL_ROUTE_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SKIP_INCREMENTAL_REPAIR
+$(foreach level,$(LEVELS),$(eval $(call step,$(level),5_1_grt.odb, \
+  $(RESULTS_$(level))/4_cts.odb $(RESULTS_$(level))/4_cts.sdc $(TIMING_$(level)), \
+  $(ROUTE_VARIABLES) $(TIMING_VARIABLES),do-5_1_grt)))
+
+DETAIL_ROUTE_VARIABLES := DETAILED_ROUTE_ARGS MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS
+$(foreach level,$(LEVELS),$(eval $(call step,$(level),5_route.odb, \
+  $(RESULTS_$(level))/5_1_grt.odb $(RESULTS_$(level))/5_1_grt.sdc, \
+  $(DETAIL_ROUTE_VARIABLES),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)))
+
+# ==============================================================================
+# Finish: final database, extraction, netlist, GDS
+# ==============================================================================
+
+FINISH_VARIABLES := PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY ADDITIONAL_GDS
+FINISH_SCRIPTS_part :=
+FINISH_SCRIPTS_top := $(SCRIPTS)/final_rc.tcl $(RESULTS_part)/6_final.gds
+$(foreach level,$(LEVELS),$(eval $(call step,$(level),6_final.gds, \
+  $(RESULTS_$(level))/5_route.odb $(RESULTS_$(level))/5_route.sdc $(FINISH_SCRIPTS_$(level)), \
+  $(FINISH_VARIABLES),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)))
+
+# ==============================================================================
 # Partition views for the top, one session a corner
 # ==============================================================================
 
-ABSTRACT := $(RESULTS_part)/foe_part.lef $(RESULTS_part)/foe_part_slow.lib $(RESULTS_part)/foe_part_fast.lib
+ABSTRACT := $(RESULTS_part)/foe_part.lef $(RESULTS_part)/foe_part_slow.lib $(RESULTS_part)/foe_part_typical.lib \
+  $(RESULTS_part)/foe_part_fast.lib
+ABSTRACT_STAGE ?= 6_final
+ABSTRACT_INPUTS := $(RESULTS_part)/$(ABSTRACT_STAGE).odb $(SDC_part) $(SCRIPTS)/abstract.tcl $(TIMING_part)
+abstract = $(call orfs,part) run RUN_SCRIPT=$(SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1) \
+  CORNERS=$(1) ABSTRACT_STAGE=$(ABSTRACT_STAGE)
 
-$(STAMPS_part)/abstract.sum: $(RESULTS_part)/3_place.odb $(SDC_part) $(SCRIPTS)/abstract.tcl $(TIMING_part) FORCE
-	$(call write_sum,$(RESULTS_part)/3_place.odb $(SDC_part) $(SCRIPTS)/abstract.tcl $(TIMING_part),)
+$(STAMPS_part)/abstract.sum: $(ABSTRACT_INPUTS) FORCE
+	$(call write_sum,$(ABSTRACT_INPUTS),)
+	@echo "ABSTRACT_STAGE: $(ABSTRACT_STAGE)" >> $@
 
 $(ABSTRACT) &: $(STAMPS_part)/abstract.sum
-	@echo "== foe_part $(REV): abstract"
-	$(call orfs,part) run RUN_SCRIPT=$(SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
-	$(call orfs,part) run RUN_SCRIPT=$(SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
+	@echo "== foe_part $(REV): abstract from $(ABSTRACT_STAGE)"
+	$(call abstract,slow)
+	$(call abstract,typical)
+	$(call abstract,fast)
 
 # ==============================================================================
 # Stage targets
 # ==============================================================================
 
-.PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) globalplace-$(level) place-$(level)) abstract-part
+.PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) globalplace-$(level) place-$(level) \
+  cts-$(level) grt-$(level) route-$(level) final-$(level)) abstract-part
 synth-part: $(RESULTS_part)/1_synth.odb
 synth-top: $(RESULTS_top)/1_2_yosys.v
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(RESULTS_$(level))/2_floorplan.odb))
 $(foreach level,$(LEVELS),$(eval globalplace-$(level): $(RESULTS_$(level))/3_3_place_gp.odb))
 $(foreach level,$(LEVELS),$(eval place-$(level): $(RESULTS_$(level))/3_place.odb))
+$(foreach level,$(LEVELS),$(eval cts-$(level): $(RESULTS_$(level))/4_cts.odb))
+$(foreach level,$(LEVELS),$(eval grt-$(level): $(RESULTS_$(level))/5_1_grt.odb))
+$(foreach level,$(LEVELS),$(eval route-$(level): $(RESULTS_$(level))/5_route.odb))
+$(foreach level,$(LEVELS),$(eval final-$(level): $(RESULTS_$(level))/6_final.gds))
 abstract-part: $(ABSTRACT)
 
 # ==============================================================================
@@ -194,7 +245,7 @@ abstract-part: $(ABSTRACT)
 STAGE ?= 3_place
 run_script = $(call orfs,$(1)) run RUN_SCRIPT=$(SCRIPTS)/$(2).tcl RUN_LOG_NAME_STEM=$(2)_$(STAGE) ODB=$(STAGE).odb
 
-.PHONY: $(foreach level,$(LEVELS),report-$(level) check-$(level) ir-$(level)) grt-top
+.PHONY: $(foreach level,$(LEVELS),report-$(level) check-$(level) ir-$(level)) grt-trial-top
 $(foreach level,$(LEVELS),$(eval report-$(level): $(RESULTS_$(level))/$(STAGE).odb ; $$(call run_script,$(level),report_place)))
 $(foreach level,$(LEVELS),$(eval check-$(level): $(RESULTS_$(level))/$(STAGE).odb ; $$(call run_script,$(level),check_floorplan)))
 ir-part: $(RESULTS_part)/$(STAGE).odb
@@ -202,7 +253,7 @@ ir-part: $(RESULTS_part)/$(STAGE).odb
 ir-top: $(RESULTS_top)/$(STAGE).odb
 	@test -f $(RESULTS_part)/power_mw.txt || { echo "Run make ir-part first: the top takes the partition's power"; exit 1; }
 	$(call run_script,top,ir_drop)
-grt-top: $(RESULTS_top)/3_place.odb
+grt-trial-top: $(RESULTS_top)/3_place.odb
 	$(call orfs,top) run RUN_SCRIPT=$(SCRIPTS)/grt_trial.tcl RUN_LOG_NAME_STEM=grt_trial ODB=3_place.odb
 
 # ==============================================================================
@@ -221,4 +272,4 @@ ci-checks: $(RESULTS_part)/$(STAGE).odb
 	$(call run_script,part,check_floorplan)
 
 # CI
-include mk/ci.mk
+include $(sort $(wildcard mk/*.mk))

@@ -57,3 +57,18 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 export SCAN_CHAINS = 8
+
+# Clock tree
+# The stock repair after the tree reads the SDC from before it, whose pin
+# delays count from an ideal clock, so repair runs in the hook instead.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 0
+
+# Finish
+# The fake macros ship no layout
+export GDS_ALLOW_EMPTY = (fake.*|DFFHQN[VH][24].*)
+
+# Typical corner, for the partition's third timing view
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)

@@ -27,10 +27,23 @@ puts "abstract: $dropped set_driving_cell commands left out"
 
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage $::env(ABSTRACT_STAGE)
+set routed [expr {$stage eq "6_final"}]
+set ::clock_tree_built $routed
+read_db $::env(RESULTS_DIR)/$stage.odb
 read_sdc $sdc_file
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+
+# Read the extracted parasitics of a routed stage, and estimate them before
+if {$routed} {
+  set spef_file $::env(RESULTS_DIR)/6_final.spef
+  if {![file exists $spef_file]} {
+    utl::error FLW 932 "abstract: no $spef_file"
+  }
+  read_spef $spef_file
+} else {
+  estimate_parasitics -placement
+}
 
 # Leave OCV to the level that reads the view, keeping the macros' own derate
 set_timing_derate -early -cell_delay 1.0
