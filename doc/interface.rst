@@ -71,7 +71,7 @@ Top ports
    * - ``scan_en``
      - in
      - 1
-     - Scan shift enable, 0 in functional mode
+     - Scan shift enable, 0 in functional mode. It must be stable for at least two clock cycles before and after each change
    * - ``scan_in``, ``scan_out``
      - in, out
      - 40, 40

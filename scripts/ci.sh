@@ -31,11 +31,11 @@ check() {
   fi
 }
 
-# Sources and bench of each level and revision
+# Sources, bench and coverage of each level and revision
 for level in foe_part foe_top; do
   for variant in base final; do
     check "signoff-$level-$variant" signoff run "signoff/$level.toml" -D "variant=$variant" \
-      --only lock,design,bench -j "$cores" --out "$out/signoff/$level-$variant"
+      --only lock,design,bench,coverage -j "$cores" --out "$out/signoff/$level-$variant"
   done
 done
 
