@@ -1,0 +1,146 @@
+# Flat timing of the top with its partitions
+
+proc fail {message} {
+  puts stderr "flat_timing: FAIL: $message"
+  exit 1
+}
+
+proc need_file {path} {
+  if {![file readable $path]} {
+    fail "missing $path"
+  }
+  return $path
+}
+
+foreach name {FLAT_CORNER FLAT_MODE TOP_RESULTS PART_RESULTS FLAT_OUT FLOW_HOME} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+}
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+set out [file join $::env(FLAT_OUT) ${mode}_$corner]
+file mkdir $out
+puts "flat_timing: $mode mode, $corner corner"
+
+# Check the inputs
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set corner_tags {slow SS fast FF typical TT}
+if {![dict exists $corner_tags $corner]} {
+  fail "unknown corner $corner, not one of [dict keys $corner_tags]"
+}
+set tag [dict get $corner_tags $corner]
+set cell_libs {}
+foreach group {AO INVBUF OA SIMPLE SEQ} {
+  foreach vt {LVT SLVT} {
+    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]
+    if {[llength $found] != 1} {
+      fail "expected one $group $vt $tag NLDM library in $lib_dir, found [llength $found]"
+    }
+    lappend cell_libs {*}$found
+  }
+}
+set macro_libs {}
+foreach macro {fakeram7_64x256 fakeregfile_128x64} {
+  lappend macro_libs [need_file $lib_dir/$macro.lib]
+}
+set top_netlist [need_file $::env(TOP_RESULTS)/6_final.v]
+set top_spef [need_file $::env(TOP_RESULTS)/6_final.spef]
+set part_netlist [need_file $::env(PART_RESULTS)/6_final.v]
+set part_spef [need_file $::env(PART_RESULTS)/6_final.spef]
+set sdc [need_file $root/constraints/foe_top_$mode.sdc]
+
+# Read the libraries
+foreach lib [concat $cell_libs $macro_libs] {
+  read_liberty $lib
+}
+
+# Read and link the netlists
+read_verilog $part_netlist
+read_verilog $top_netlist
+link_design foe_top
+
+set partitions {}
+foreach cell [get_cells -quiet -filter "ref_name == foe_part" *] {
+  lappend partitions [get_full_name $cell]
+}
+set partitions [lsort $partitions]
+if {[llength $partitions] == 0} {
+  fail "no foe_part instance in $top_netlist"
+}
+puts "flat_timing: partitions [join $partitions {, }]"
+
+# Annotate the top and every partition
+read_spef $top_spef
+foreach partition $partitions {
+  read_spef -path $partition $part_spef
+}
+
+# Read the constraints with the tree built, so that the port delays count from the registers' mean clock arrival
+set ::clock_tree_built 1
+cd $root
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Derate the partitions' averaging-bank macros by 10%, as their own constraints do, because the top's constraints
+# name only the weight-table macros and the kit ships only a typical view of either.
+set bank_cells [get_lib_cells -quiet */fakeregfile_128x64]
+if {[llength $bank_cells] == 0} {
+  fail "no fakeregfile_128x64 in the libraries"
+}
+set_timing_derate -early -cell_delay 0.90 $bank_cells
+set_timing_derate -late -cell_delay 1.10 $bank_cells
+
+# Check the annotation
+report_parasitic_annotation -report_unannotated > $out/annotation.rpt
+set annotation [read [set channel [open $out/annotation.rpt]]]
+close $channel
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "could not read the annotation counts in $out/annotation.rpt"
+}
+puts "flat_timing: $unannotated unannotated and $partial partially unannotated drivers"
+
+# Report setup and hold
+set figures [list corner $corner mode $mode]
+foreach {check side} {setup max hold min} {
+  set worst [sta::worst_slack -$side]
+  if {$worst > 1e20} {
+    fail "no constrained $check path"
+  }
+  set total [sta::total_negative_slack -$side]
+  set violations [sta::endpoint_violation_count $side]
+  lappend figures ${check}_wns_ps [format %.1f $worst] ${check}_tns_ps [format %.1f $total] \
+    ${check}_violations $violations
+  puts [format "flat_timing: %-5s worst %8.1f ps, total %10.1f ps, %d violating endpoints" \
+    $check $worst $total $violations]
+  report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap input_pin fanout} -digits 1 > $out/${check}_paths.rpt
+}
+lappend figures unannotated $unannotated partially_unannotated $partial
+
+# Report unclocked and unconstrained points
+check_setup -verbose > $out/check_setup.rpt
+
+# Write the figures
+set channel [open $out/summary.csv w]
+puts $channel [join [dict keys $figures] ,]
+puts $channel [join [dict values $figures] ,]
+close $channel
+
+# Judge the run
+set allowed [expr {[info exists ::env(FLAT_MAX_UNANNOTATED)] ? $::env(FLAT_MAX_UNANNOTATED) : 0}]
+set failures {}
+if {$unannotated + $partial > $allowed} {
+  lappend failures "[expr {$unannotated + $partial}] drivers not fully annotated, $allowed allowed"
+}
+foreach check {setup hold} {
+  if {[dict get $figures ${check}_wns_ps] < 0} {
+    lappend failures "negative $check slack"
+  }
+}
+if {[llength $failures]} {
+  fail [join $failures {, }]
+}
+puts "flat_timing: PASS $mode $corner"
