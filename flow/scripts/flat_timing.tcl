@@ -72,10 +72,21 @@ if {[llength $partitions] == 0} {
 puts "flat_timing: partitions [join $partitions {, }]"
 
 # Annotate the top and every partition
+# Read the top first and time nothing in between. A partition's SPEF joins its half of each boundary net to the
+# top's network, whereas the top's SPEF starts that network afresh, and a delay reduced before the join is kept.
 read_spef $top_spef
 foreach partition $partitions {
   read_spef -path $partition $part_spef
 }
+
+# Hold every clock gate's test enable low. With SE at 1, as in scan shift, OpenSTA takes the gated clock for a
+# constant and passes no rising edge through ICGx2, which would leave the registers behind it untimed. With SE at 0
+# and ENA free the same clock arc is timed, and the gate's enable check is added.
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
+foreach gate $gates {
+  set_case_analysis 0 [get_pins [get_full_name $gate]/SE]
+}
+puts "flat_timing: test enable held low on [llength $gates] clock gates"
 
 # Read the constraints with the tree built, so that the port delays count from the registers' mean clock arrival
 set ::clock_tree_built 1
@@ -120,8 +131,15 @@ foreach {check side} {setup max hold min} {
 }
 lappend figures unannotated $unannotated partially_unannotated $partial
 
-# Report unclocked and unconstrained points
+# Count unclocked registers, unconstrained endpoints and the other warnings of check_setup
 check_setup -verbose > $out/check_setup.rpt
+set channel [open $out/check_setup.rpt]
+set setup_report [read $channel]
+close $channel
+set unclocked [expr {[regexp {There (?:are|is) (\d+) unclocked register} $setup_report -> count] ? $count : 0}]
+set unconstrained [expr {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $setup_report -> count] ? $count : 0}]
+puts "flat_timing: $unclocked unclocked register pins, $unconstrained unconstrained endpoints"
+lappend figures unclocked $unclocked unconstrained $unconstrained
 
 # Write the figures
 set channel [open $out/summary.csv w]
@@ -134,6 +152,10 @@ set allowed [expr {[info exists ::env(FLAT_MAX_UNANNOTATED)] ? $::env(FLAT_MAX_U
 set failures {}
 if {$unannotated + $partial > $allowed} {
   lappend failures "[expr {$unannotated + $partial}] drivers not fully annotated, $allowed allowed"
+}
+set setup_warnings [regexp -all -line {^Warning} $setup_report]
+if {$setup_warnings > 0} {
+  lappend failures "$setup_warnings warnings from check_setup"
 }
 foreach check {setup hold} {
   if {[dict get $figures ${check}_wns_ps] < 0} {
