@@ -15,7 +15,7 @@ threads=${THREADS:-2}
 
 command -v sta >/dev/null || { echo "flat_timing: FAIL: no sta on the path"; exit 1; }
 mkdir -p "$FLAT_OUT"
-rm -f "$FLAT_OUT/summary.csv" "$FLAT_OUT/summary.txt"
+rm -f "$FLAT_OUT/summary.csv" "$FLAT_OUT/summary.txt" "$FLAT_OUT/clock.csv"
 
 # Start one session for each mode and corner, at most $jobs at once
 for mode in $modes; do
@@ -60,9 +60,24 @@ for mode in $modes; do
   done
 done
 
-# Print the table
+# Gather the clock arrivals
+rm -f "$FLAT_OUT/clock.csv"
+for mode in $modes; do
+  for corner in $corners; do
+    clock=$FLAT_OUT/${mode}_$corner/clock.csv
+    [ -f "$clock" ] || continue
+    [ -f "$FLAT_OUT/clock.csv" ] || head -1 "$clock" > "$FLAT_OUT/clock.csv"
+    tail -n +2 "$clock" >> "$FLAT_OUT/clock.csv"
+  done
+done
+
+# Print the tables
 if [ -f "$FLAT_OUT/summary.csv" ]; then
   column -t -s, "$FLAT_OUT/summary.csv" | tee "$FLAT_OUT/summary.txt"
+fi
+if [ -f "$FLAT_OUT/clock.csv" ]; then
+  echo
+  column -t -s, "$FLAT_OUT/clock.csv" | tee -a "$FLAT_OUT/summary.txt"
 fi
 if [ "$status" -ne 0 ]; then
   echo "flat_timing: FAIL"

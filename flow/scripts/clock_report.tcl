@@ -154,16 +154,26 @@ set slew_limit [expr {[regexp -line {^\s*set_max_transition\s+([0-9.]+)} $constr
 
 # Write the reports
 report_clock_latency > $out/latency.rpt
-report_clock_skew -setup > $out/skew_setup.rpt
-report_clock_skew -hold > $out/skew_hold.rpt
+set path_skew {}
+foreach check {setup hold} {
+  report_clock_skew -$check > $out/skew_$check.rpt
+  set channel [open $out/skew_$check.rpt]
+  if {![regexp -- "(-?\\d+\\.\\d+) $check skew" [read $channel] -> value]} {
+    fail "no $check skew in $out/skew_$check.rpt"
+  }
+  close $channel
+  lappend path_skew $value
+}
 set channel [open $out/summary.csv w]
-puts $channel "level,stage,mode,corner,parasitics,sinks,pins,min_ps,max_ps,mean_ps,skew_ps,worst_clock_slew_ps,sdc_slew_limit_ps"
+puts $channel [join {level stage mode corner parasitics sinks pins min_ps max_ps mean_ps skew_ps setup_path_skew_ps
+  hold_path_skew_ps worst_clock_slew_ps sdc_slew_limit_ps} ,]
 foreach row $rows {
   lassign $row group count low high mean skew
-  puts $channel [format "foe_%s,%s,%s,%s,%s,%s,%d,%.1f,%.1f,%.1f,%.1f,%.1f,%s" $level $stage $mode $corner \
-    $parasitics $group $count $low $high $mean $skew $worst_slew $slew_limit]
+  puts $channel [format "foe_%s,%s,%s,%s,%s,%s,%d,%.1f,%.1f,%.1f,%.1f,%s,%s,%.1f,%s" $level $stage $mode $corner \
+    $parasitics $group $count $low $high $mean $skew {*}$path_skew $worst_slew $slew_limit]
   puts [format "clock_report: %-10s %5d pins, latency %7.1f to %7.1f ps, mean %7.1f ps, skew %6.1f ps" \
     $group $count $low $high $mean $skew]
 }
 close $channel
+puts "clock_report: skew between launch and capture, setup [lindex $path_skew 0] ps, hold [lindex $path_skew 1] ps"
 puts [format "clock_report: worst clock-pin slew %.1f ps at %s, SDC limit %s" $worst_slew $worst_slew_pin $slew_limit]

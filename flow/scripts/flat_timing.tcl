@@ -107,11 +107,28 @@ set_timing_derate -late -cell_delay 1.10 $bank_cells
 report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 set annotation [read [set channel [open $out/annotation.rpt]]]
 close $channel
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n(.*)$} \
+      $annotation -> listed unannotated_pins partial partial_pins]} {
   fail "could not read the annotation counts in $out/annotation.rpt"
 }
-puts "flat_timing: $unannotated unannotated and $partial partially unannotated drivers"
+set unannotated_pins [lsearch -all -inline -not [lmap line [split $unannotated_pins \n] {string trim $line}] {}]
+set partial_pins [lsearch -all -inline -not [lmap line [split $partial_pins \n] {string trim $line}] {}]
+if {[llength $unannotated_pins] != $listed || [llength $partial_pins] != $partial} {
+  fail "the driver lists in $out/annotation.rpt do not match their counts"
+}
+
+# Leave out drivers that drive nothing, such as the tree's dummy loads, which extraction has no wire for
+set unannotated 0
+set floating 0
+foreach name $unannotated_pins {
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] < 2} {
+    incr floating
+  } else {
+    incr unannotated
+  }
+}
+puts "flat_timing: $unannotated unannotated, $partial partially unannotated and $floating unloaded drivers"
 
 # Report setup and hold
 set figures [list corner $corner mode $mode]
@@ -129,7 +146,7 @@ foreach {check side} {setup max hold min} {
   report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 \
     -fields {slew cap input_pin fanout} -digits 1 > $out/${check}_paths.rpt
 }
-lappend figures unannotated $unannotated partially_unannotated $partial
+lappend figures unannotated $unannotated partially_unannotated $partial unloaded $floating
 
 # Count unclocked registers, unconstrained endpoints and the other warnings of check_setup
 check_setup -verbose > $out/check_setup.rpt
@@ -140,6 +157,54 @@ set unclocked [expr {[regexp {There (?:are|is) (\d+) unclocked register} $setup_
 set unconstrained [expr {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $setup_report -> count] ? $count : 0}]
 puts "flat_timing: $unclocked unclocked register pins, $unconstrained unconstrained endpoints"
 lappend figures unclocked $unclocked unconstrained $unconstrained
+
+# Measure the clock arrival at every sink across the hierarchy, rising edge, late view
+set macros {fakeram7_64x256 fakeregfile_128x64}
+proc level_of {name} {
+  foreach partition $::partitions {
+    if {[string first $partition/ $name] == 0} {
+      return partition
+    }
+  }
+  return top
+}
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [$pin instance] ref_name] ni $macros} {
+    dict lappend sinks [level_of [get_full_name $pin]]_registers $pin
+  }
+}
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ fake*" *] {
+  set level [level_of [get_full_name $cell]]
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    if {[get_property $pin direction] eq "input" && [sta::is_clock $pin]} {
+      dict lappend sinks ${level}_macros $pin
+    }
+  }
+}
+set channel [open $out/clock.csv w]
+puts $channel "corner,mode,sinks,pins,min_ps,max_ps,mean_ps,spread_ps"
+foreach group {top_registers top_macros partition_registers partition_macros} {
+  if {![dict exists $sinks $group]} {
+    fail "no clock pin among the $group"
+  }
+  set arrivals {}
+  foreach pin [dict get $sinks $group] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+      fail "no rising clock edge reaches [get_full_name $pin]"
+    }
+    lappend arrivals $arrival
+  }
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts $channel [format "%s,%s,%s,%d,%.1f,%.1f,%.1f,%.1f" $corner $mode $group [llength $arrivals] \
+    $low $high $mean [expr {$high - $low}]]
+  puts [format "flat_timing: clock at %-19s %6d pins, %7.1f to %7.1f ps, mean %7.1f ps" $group \
+    [llength $arrivals] $low $high $mean]
+}
+close $channel
 
 # Write the figures
 set channel [open $out/summary.csv w]
