@@ -14,7 +14,6 @@ SCAN_FLOP = re.compile(r"SDFH")
 BUFFER = re.compile(r"(BUF|HB\d)")
 INVERTER = re.compile(r"(INV|CKINV)")
 TIE = re.compile(r"TIE(LO|HI)")
-SCAN_PINS = ("scan_en", "scan_in", "scan_out")
 
 
 class Tracer:

@@ -1,0 +1,4 @@
+# Netlist from a flow database
+
+read_db $::env(NETLIST_DB)
+write_verilog $::env(NETLIST_OUT)
