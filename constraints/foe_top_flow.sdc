@@ -19,8 +19,8 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 
-# scan_en is left free at the functional period, so that the flow also repairs hold on the shift paths and
-# times the scan enable tree, which both sign-off modes hold constant.
+# scan_en has no case analysis here, so that the flow also repairs hold on the shift paths and times the
+# scan enable tree, which both sign-off modes hold constant.
 
 # Drive and load every port
 # A BUFx4 stands for the neighbouring block's driver and 10 fF for its pin and wire, as the specification sets at the edge.
@@ -73,3 +73,10 @@ set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Give scan_en transitions two cycles for setup and keep hold at the launch edge. The interface
+# specification requires scan_en to be stable for at least two clock cycles before and after each change,
+# and no sign-off mode times its transitions (func and shift hold it constant). At one cycle the
+# partitions' 300 ps scan_en setup left the top 44 ps short after repair.
+set_multicycle_path -setup 2 -from [get_ports scan_en]
+set_multicycle_path -hold 1 -from [get_ports scan_en]
