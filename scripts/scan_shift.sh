@@ -75,12 +75,13 @@ if [[ -n $break_mode ]]; then
   cp "$work/intact/scan_chains.svh" "$work/scan_chains.svh"
 fi
 
-# Build the simulation
+# Build the simulation. The shift runs in seconds, so the C++ is compiled
+# without optimisation, which takes a fraction of the time.
 SECONDS=0
 echo "scan shift: building with Verilator, $threads jobs"
 if ! timeout 3600 verilator --binary --timing -j "$threads" --top-module scan_shift_tb \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN \
-    --x-assign unique --x-initial unique -O1 \
+    --x-assign unique --x-initial unique -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     -Mdir "$work/obj" "+incdir+$work" \
     "$root/tb/scan_shift_tb.sv" "${models[@]}" "${netlists[@]}" > "$work/build.log" 2>&1; then
   tail -20 "$work/build.log" >&2
