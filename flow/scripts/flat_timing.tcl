@@ -71,6 +71,17 @@ if {[llength $partitions] == 0} {
 }
 puts "flat_timing: partitions [join $partitions {, }]"
 
+# Check that every leaf cell has a timing model, since a black box breaks its paths without an error
+set cell_names {}
+foreach cell [get_cells -hierarchical *] {
+  dict set cell_names [get_property $cell ref_name] 1
+}
+foreach name [dict keys $cell_names] {
+  if {$name ne "foe_part" && [llength [get_lib_cells -quiet */$name]] == 0} {
+    fail "$name has no Liberty model"
+  }
+}
+
 # Annotate the top and every partition
 # Read the top first and time nothing in between. A partition's SPEF joins its half of each boundary net to the
 # top's network, whereas the top's SPEF starts that network afresh, and a delay reduced before the join is kept.
