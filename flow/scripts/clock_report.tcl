@@ -119,12 +119,12 @@ puts "clock_report: register cells $register_cells"
 
 # Measure latency and slew at the rising clock edge, late view
 set rows {}
-set worst_slew 0.0
-set worst_slew_pin ""
 dict for {group pins} $sinks {
   if {![llength $pins]} {
     continue
   }
+  set worst_slew 0.0
+  set worst_slew_pin ""
   set arrivals {}
   foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
@@ -143,7 +143,7 @@ dict for {group pins} $sinks {
   set low [tcl::mathfunc::min {*}$arrivals]
   set high [tcl::mathfunc::max {*}$arrivals]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  lappend rows [list $group [llength $pins] $low $high $mean [expr {$high - $low}]]
+  lappend rows [list $group [llength $pins] $low $high $mean [expr {$high - $low}] $worst_slew $worst_slew_pin]
 }
 
 # Look for a slew limit in the constraints
@@ -168,12 +168,13 @@ set channel [open $out/summary.csv w]
 puts $channel [join {level stage mode corner parasitics sinks pins min_ps max_ps mean_ps skew_ps setup_path_skew_ps
   hold_path_skew_ps worst_clock_slew_ps sdc_slew_limit_ps} ,]
 foreach row $rows {
-  lassign $row group count low high mean skew
+  lassign $row group count low high mean skew worst_slew worst_slew_pin
   puts $channel [format "foe_%s,%s,%s,%s,%s,%s,%d,%.1f,%.1f,%.1f,%.1f,%s,%s,%.1f,%s" $level $stage $mode $corner \
     $parasitics $group $count $low $high $mean $skew {*}$path_skew $worst_slew $slew_limit]
   puts [format "clock_report: %-10s %5d pins, latency %7.1f to %7.1f ps, mean %7.1f ps, skew %6.1f ps" \
     $group $count $low $high $mean $skew]
+  puts [format "clock_report: %-10s worst slew %.1f ps at %s" $group $worst_slew $worst_slew_pin]
 }
 close $channel
 puts "clock_report: skew between launch and capture, setup [lindex $path_skew 0] ps, hold [lindex $path_skew 1] ps"
-puts [format "clock_report: worst clock-pin slew %.1f ps at %s, SDC limit %s" $worst_slew $worst_slew_pin $slew_limit]
+puts "clock_report: clock slew limit in the SDC: $slew_limit"
