@@ -1,7 +1,6 @@
 """Gate netlist reader"""
 
 import re
-import sys
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 SIMPLE_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*$")
@@ -277,7 +276,3 @@ class Connectivity:
             return bits[len(bits) - 1 - int(match.group(2))] if bits else None
         return None
 
-
-def fail(message):
-    print(f"error: {message}", file=sys.stderr)
-    sys.exit(2)

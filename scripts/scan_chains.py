@@ -225,7 +225,7 @@ def stubs(args):
     with open(args.out, "w") as handle:
         for cell in sorted(missing):
             handle.write(f"module {cell};\nendmodule\n")
-    print(f"stubs: {len(missing)} physical-only cells ({' '.join(sorted(missing))})")
+    print(f"stubs: {len(missing)} physical-only cells {' '.join(sorted(missing))}".rstrip())
     return 0
 
 
