@@ -21,9 +21,9 @@ set level $::env(CLOCK_LEVEL)
 set stage $::env(CLOCK_STAGE)
 set corner $::env(CLOCK_CORNER)
 set mode $::env(CLOCK_MODE)
-set results $::env(LEVEL_RESULTS)
+set results [file normalize $::env(LEVEL_RESULTS)]
 set root [file normalize [file join [file dirname [info script]] .. ..]]
-set out [file join $::env(CLOCK_OUT) ${mode}_$corner]
+set out [file normalize [file join $::env(CLOCK_OUT) ${mode}_$corner]]
 file mkdir $out
 puts "clock_report: foe_$level $stage, $mode mode, $corner corner"
 
@@ -57,7 +57,7 @@ if {$level eq "top"} {
   if {![info exists ::env(PART_RESULTS)]} {
     fail "PART_RESULTS is not set"
   }
-  lappend libs [need_file $::env(PART_RESULTS)/foe_part_$corner.lib]
+  lappend libs [need_file [file normalize $::env(PART_RESULTS)]/foe_part_$corner.lib]
 }
 set odb [need_file $results/$stage.odb]
 set sdc [need_file $root/constraints/foe_${level}_$mode.sdc]
@@ -104,7 +104,7 @@ foreach pin [all_registers -clock_pins] {
 }
 foreach macro [concat $macros foe_part] {
   set group [expr {$macro eq "foe_part" ? "partitions" : "macros"}]
-  foreach instance [get_cells -quiet -filter "ref_name == $macro" *] {
+  foreach instance [get_cells -quiet -hierarchical -filter "ref_name == $macro" *] {
     foreach pin [get_pins -quiet -of_objects $instance] {
       if {[get_property $pin direction] eq "input" && [sta::is_clock $pin]} {
         dict lappend sinks $group $pin

@@ -20,7 +20,7 @@ foreach name {FLAT_CORNER FLAT_MODE TOP_RESULTS PART_RESULTS FLAT_OUT FLOW_HOME}
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set root [file normalize [file join [file dirname [info script]] .. ..]]
-set out [file join $::env(FLAT_OUT) ${mode}_$corner]
+set out [file normalize [file join $::env(FLAT_OUT) ${mode}_$corner]]
 file mkdir $out
 puts "flat_timing: $mode mode, $corner corner"
 
@@ -45,10 +45,12 @@ set macro_libs {}
 foreach macro {fakeram7_64x256 fakeregfile_128x64} {
   lappend macro_libs [need_file $lib_dir/$macro.lib]
 }
-set top_netlist [need_file $::env(TOP_RESULTS)/6_final.v]
-set top_spef [need_file $::env(TOP_RESULTS)/6_final.spef]
-set part_netlist [need_file $::env(PART_RESULTS)/6_final.v]
-set part_spef [need_file $::env(PART_RESULTS)/6_final.spef]
+set top_results [file normalize $::env(TOP_RESULTS)]
+set part_results [file normalize $::env(PART_RESULTS)]
+set top_netlist [need_file $top_results/6_final.v]
+set top_spef [need_file $top_results/6_final.spef]
+set part_netlist [need_file $part_results/6_final.v]
+set part_spef [need_file $part_results/6_final.spef]
 set sdc [need_file $root/constraints/foe_top_$mode.sdc]
 
 # Read the libraries
