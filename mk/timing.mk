@@ -1,6 +1,8 @@
 # Flat timing and clock tree reports
 
 FLAT_TIMING_OUT ?= $(CURDIR)/build/flat_timing/$(REV)
+FLAT_CORNERS ?= slow fast typical
+FLAT_MODES ?= func shift
 CLOCK_STAGE ?= 6_final
 CLOCK_CORNERS ?= slow fast typical
 CLOCK_MODES ?= func shift
@@ -9,7 +11,7 @@ clock_out = $(CURDIR)/build/timing/clock/$(DESIGN_$(1))/$(REV)/$(CLOCK_STAGE)
 .PHONY: flat-timing clock-report-part clock-report-top
 flat-timing:
 	TOP_RESULTS=$(RESULTS_top) PART_RESULTS=$(RESULTS_part) FLAT_OUT=$(FLAT_TIMING_OUT) FLOW_HOME=$(FLOW_HOME) \
-	  bash scripts/flat_timing.sh
+	  CORNERS="$(FLAT_CORNERS)" MODES="$(FLAT_MODES)" bash scripts/flat_timing.sh
 
 # One session for each mode and corner, since a session with several corners
 # mixes their clock latencies
