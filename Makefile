@@ -178,10 +178,10 @@ $(foreach level,$(LEVELS),$(eval $(call step,$(level),4_cts.odb, \
 # Routing: global route with repair, detailed route, fill cells
 # ==============================================================================
 
-ROUTE_VARIABLES := MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT GLOBAL_ROUTE_ARGS \
+ROUTE_VARIABLES := MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENT GLOBAL_ROUTE_ARGS \
   PRE_GLOBAL_ROUTE_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SKIP_INCREMENTAL_REPAIR
 $(foreach level,$(LEVELS),$(eval $(call step,$(level),5_1_grt.odb, \
-  $(RESULTS_$(level))/4_cts.odb $(RESULTS_$(level))/4_cts.sdc $(TIMING_$(level)), \
+  $(RESULTS_$(level))/4_cts.odb $(RESULTS_$(level))/4_cts.sdc $(SCRIPTS)/pre_grt.tcl $(TIMING_$(level)), \
   $(ROUTE_VARIABLES) $(TIMING_VARIABLES),do-5_1_grt)))
 
 DETAIL_ROUTE_VARIABLES := DETAILED_ROUTE_ARGS MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS

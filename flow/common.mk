@@ -72,3 +72,7 @@ export GDS_ALLOW_EMPTY = (fake.*|DFFHQN[VH][24].*)
 
 # Typical corner, for the partition's third timing view
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt.tcl
+export GRT_LAYER_ADJUSTMENT ?= 0.25

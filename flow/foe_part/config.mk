@@ -33,3 +33,8 @@ export IR_BLOCK_POWER =
 export IR_BUMP_PITCH =
 export IR_BUMP_PAD =
 export IR_LIMIT_PCT = 0.75
+
+# Routing
+# The router left one M5 tile over capacity at the platform's 25% adjustment,
+# with M6 at 4% use, and asked for 23%.
+export GRT_LAYER_ADJUSTMENT = 0.20
