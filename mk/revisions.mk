@@ -36,7 +36,7 @@ define revisions_expect
 	echo "compare-revisions-bad: $(1) caught"
 endef
 
-# Write the copies with one pin and one macro moved by a site
+# Write the copies with one pin, one macro and one power shape moved by a site
 revisions_move = MOVE_OBJECT=$(1) FINAL_ODB=$(call revision_odb,final) MOVED_ODB=$(revisions_out)/moved_$(1).odb \
   $(revisions_openroad)
 
@@ -46,8 +46,10 @@ compare-revisions-bad:
 	@rm -f $(revisions_out)/missing.odb
 	$(call revisions_move,pin)
 	$(call revisions_move,macro)
+	$(call revisions_move,strap)
 	$(call revisions_expect,moved_pin,$(revisions_out)/moved_pin.odb,1,compare revisions: FAIL (1 differences),pins)
 	$(call revisions_expect,moved_macro,$(revisions_out)/moved_macro.odb,1,compare revisions: FAIL (1 differences),macros)
+	$(call revisions_expect,moved_strap,$(revisions_out)/moved_strap.odb,1,compare revisions: FAIL (1 differences),power)
 	$(call revisions_expect,missing,$(revisions_out)/missing.odb,2,compare revisions: FAIL (could not compare),)
-	@rm -f $(revisions_out)/moved_pin.odb $(revisions_out)/moved_macro.odb
+	@rm -f $(addprefix $(revisions_out)/moved_,pin.odb macro.odb strap.odb)
 	@echo "compare-revisions-bad: every bad input failed"

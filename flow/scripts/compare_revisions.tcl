@@ -114,7 +114,7 @@ proc write_digest {items path} {
   close $channel
 }
 
-# Test copy: one pin or one macro of a database moved by one site
+# Test copy: one pin, macro or power shape of a database moved by one site
 proc write_moved {source target kind} {
   set block [open_block $source]
   set step [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -170,8 +170,39 @@ proc write_moved {source target kind} {
     odb::dbBox_create $pin $layer [expr {$x0 + $dx}] [expr {$y0 + $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}]
     $pin setPlacementStatus $status
     puts "Moved pin [$bterm getName] on [$layer getName] from ($x0 $y0) by ($dx $dy)"
+  } elseif {$kind eq "strap"} {
+    set nets {}
+    foreach net [$block getNets] {
+      if {[llength [$net getSWires]]} {
+        lappend nets [$net getName]
+      }
+    }
+    if {[llength $nets] == 0} {
+      error "no special wiring in $source"
+    }
+    set net [$block findNet [lindex [lsort $nets] 0]]
+    set swire [lindex [$net getSWires] 0]
+    set box ""
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} {
+        set box $shape
+        break
+      }
+    }
+    if {$box eq ""} {
+      error "no wire shape on [$net getName]"
+    }
+    set layer [$box getTechLayer]
+    set shape_type [$box getWireShapeType]
+    lassign [box_text $box] x0 y0 x1 y1
+
+    # Shift the shape along x, which keeps its size and count, so only the
+    # coordinate sum can see it
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $swire $layer [expr {$x0 + $step}] $y0 [expr {$x1 + $step}] $y1 $shape_type
+    puts "Moved a [$layer getName] shape of [$net getName] from ($x0 $y0) by ($step 0)"
   } else {
-    error "MOVE_OBJECT must be pin or macro, not $kind"
+    error "MOVE_OBJECT must be pin, macro or strap, not $kind"
   }
   file mkdir [file dirname $target]
   odb::write_db [$block getDb] $target
