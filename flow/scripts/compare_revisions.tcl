@@ -1,8 +1,7 @@
 # Revision floorplan comparison
 
-# Exit codes: 0 the same, 1 differences, 2 an input that could not be read.
-# Both databases are opened in one session, each in a database of its own.
-
+# Open each file in a database of its own, so that both revisions are loaded
+# in one session
 proc open_block {path} {
   if {![file isfile $path] || ![file readable $path]} {
     error "cannot read $path"
@@ -256,6 +255,8 @@ proc compare {base_path final_path digest_dir} {
   return $differences
 }
 
+# Exit 1 on a difference and 2 on an input that could not be read or
+# compared, so that the caller can tell the two apart
 set digest_dir [expr {[info exists ::env(DIGEST_DIR)] ? $::env(DIGEST_DIR) : ""}]
 if {[catch {
   if {[info exists ::env(MOVE_OBJECT)]} {
