@@ -27,3 +27,4 @@ signoff-checks:
 	$(MAKE) --no-print-directory REV=base STAGE=6_final report-top
 	$(MAKE) --no-print-directory REV=base scan-part scan-top scan-broken sample-stages sample-stages-top
 	$(MAKE) --no-print-directory REV=base clock-report-part clock-report-top flat-timing
+	$(MAKE) --no-print-directory LEVEL=part STAGE=3_place compare-revisions compare-revisions-bad
