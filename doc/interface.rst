@@ -75,7 +75,7 @@ Top ports
    * - ``scan_in``, ``scan_out``
      - in, out
      - 40, 40
-     - Scan chains. Bits ``8p`` to ``8p+7`` belong to partition ``p``, bits 32 to 39 to the top
+     - Scan chains. Bits ``8p`` to ``8p+7`` belong to partition ``p``, bits 32 to 39 to the top. Every chain is non-inverting
 
 Both packet ports use a valid/ready handshake. A transfer happens in a cycle
 in which both valid and ready are high. A sender must hold valid and data
@@ -475,6 +475,17 @@ until its end. After reset every register has its reset value, no period is
 open, ``freq_word`` is 0 and ``STATUS`` is 0x1. The sums and the weight table
 are not reset. The sample bus is not reset: ``smp_out`` keeps following
 ``smp_in`` two cycles later through any reset.
+
+Scan
+----
+
+Every register is a scan flop, on one of 40 chains. A shift needs
+``scan_en`` high and ``rst_n`` high, with the clock at the shift rate.
+``scan_en`` also opens every clock gate. The chains keep their order and do
+not invert, so a bit entered at ``scan_in`` leaves ``scan_out`` after as many
+cycles as its chain has flops. The layout sets the chain lengths, which are
+given with each release's netlist. After a shift you must reset the block and
+load the weight table again.
 
 Partition ports
 ---------------

@@ -145,6 +145,53 @@ counters, which needs 65,535 events, the ``else`` arms of registers that sit
 behind their own clock gate, and the mask gate in the base revision, where
 the mask is tied off.
 
+Scan shift and sample bus
+-------------------------
+
+Two checks read the flow's netlists, which have the scan chains that the
+RTL lacks. ``make scan-part`` and ``make scan-top`` trace every chain from
+``scan_out`` back to ``scan_in`` through scan flops, buffers, inverters and
+partitions, then shift a walking one, a walking zero and a pseudo-random run
+through each chain in a Verilator simulation with cell models that Yosys
+writes from the kit's Liberty. A chain fails if it is broken or stuck, or if
+the pattern comes back after another length or with another polarity than
+traced. ``make scan-broken`` and ``make scan-bypass`` pass only when the check
+fails on a copy with one scan input tied low or one flop left out of a chain.
+
+``make sample-stages`` counts the registers from each ``smp_out`` bit back to
+``smp_in`` and fails a bit with other than ``u_smp_stage1`` then
+``u_smp_stage2``, or with logic on its path. It then runs on two copies, one
+with a bit cut to one stage and one with a bit wired straight through, and
+must fail on both.
+
+On the placed netlists (``3_place``) of the base revision the results were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Length
+     - Result
+   * - ``foe_part``
+     - 0 to 7
+     - 362, and 363 on chain 7
+     - pass, non-inverting
+   * - ``foe_top``
+     - 0 to 31, through the partitions
+     - 362, and 363 on chains 7, 15, 23 and 31
+     - pass, non-inverting
+   * - ``foe_top``
+     - 32 to 39, the top's own
+     - 579, and 580 on chains 35 and 39
+     - pass, non-inverting
+
+All 256 bits of the partition's bus and all 1,024 bits through the four
+partitions had exactly two stages. Both broken copies of the chains and both
+of the bus failed as intended. The simulation is two-state and has no
+delays, so it shows neither unknown values nor shift hold timing, and it uses
+one random start state.
+
 Known weaknesses
 ----------------
 
