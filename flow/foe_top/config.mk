@@ -23,7 +23,12 @@ export FAST_LIB_FILES += $(PART_VIEWS)/foe_part_fast.lib
 # strip below them, and room at each end of the row
 export PARTITION_CHANNEL = 6.0
 export NORTH_BAND = 3.0
-STRIP_HEIGHT = 63.0
+
+# The weight macros block M1 to M4, so every east-west wire past them runs
+# on M6 over them or in the strip's rows above them. A 63 um strip left 16 um
+# there and overflowed global routing by 577, 68 um by 40, and 73 um by none,
+# which also brings the die to the specification's ratio of 2.2.
+STRIP_HEIGHT = 73.0
 ROW_END = 1.8
 TOP_WIDTH := $(call um,4 * $(PART_WIDTH) + 3 * $(PARTITION_CHANNEL) + 2 * ($(ROW_END) + $(CORE_MARGIN)))
 TOP_HEIGHT := $(call um,$(PART_HEIGHT) + $(NORTH_BAND) + $(STRIP_HEIGHT) + 2 * $(CORE_MARGIN))
