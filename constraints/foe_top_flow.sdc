@@ -75,8 +75,8 @@ set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Give scan_en transitions two cycles for setup and keep hold at the launch edge. The interface
-# specification requires scan_en to be stable for at least two clock cycles before and after each change,
-# and no sign-off mode times its transitions (func and shift hold it constant). At one cycle the
-# partitions' 300 ps scan_en setup left the top 44 ps short after repair.
+# specification (Top ports) requires scan_en to be stable for at least two clock cycles before and after
+# each change, and no sign-off mode times its transitions (func and shift hold it constant). At one cycle
+# the partitions' 300 ps scan_en setup left the top 44 ps short after repair.
 set_multicycle_path -setup 2 -from [get_ports scan_en]
 set_multicycle_path -hold 1 -from [get_ports scan_en]
