@@ -71,7 +71,13 @@ iterations::
    Total          4229228        736315           17.41%             0 /  0 /  0
 
 The 73 um strip is kept, since 68 um still overflows and 73 um brings the
-die to the specification's ratio of 2.2.
+die to the specification's ratio of 2.2. The trial's bus lengths, which
+before printed the whole design's wire length for each bus, are now summed
+from the router's per-net file::
+
+   GRT tap_fanout: 640 nets, 640 routed, 17081 um
+   GRT pass_weight: 256 nets, 256 routed, 6884 um
+   GRT weight_window: 256 nets, 256 routed, 3906 um
 
 Flow timing of ``scan_en``
 --------------------------
@@ -147,7 +153,5 @@ Not checked
 The clock tree, the global route with repair and detailed routing were not
 run, so the overflow after the tree is not known. The bump points in the
 sign-off configuration still describe the planned 318 x 146 um die and must
-be recomputed for 377.78 x 171.85 um. The trial's wire length lines print
-the whole design's figures for each bus, and its pass-weight pattern matches
-no net, so neither says anything about the buses. The partition views came
+be recomputed for 377.78 x 171.85 um. The partition views came
 from the placed partition, not from a routed one.

@@ -80,11 +80,28 @@ foreach key [lsort [dict keys $tiles]] {
   puts "GRT congested tiles $key: [dict get $tiles $key], overflow [dict get $overflow $key]"
 }
 
-# Wire length of the buses that the trial is about
-foreach {bus pattern} {tap_fanout *tap_data* pass_weight *pass_weight* weight_window *window*} {
+# Wire length of the buses that the trial is about, summed from the router's
+# per-net file
+suppress_message GRT 237
+foreach {bus pattern} {tap_fanout *tap_part_data* pass_weight *part_weight* weight_window *window*} {
   set nets [get_nets -quiet -hierarchical $pattern]
-  puts "GRT $bus: [llength $nets] nets"
-  if {[llength $nets]} {
-    report_wire_length -net $nets -global_route -summary
+  if {[llength $nets] == 0} {
+    utl::error FLW 963 "grt trial: no net matches $pattern"
   }
+  set lengths_file $::env(REPORTS_DIR)/grt_trial_$bus.csv
+  file delete $lengths_file
+  report_wire_length -net $nets -global_route -file $lengths_file
+  set channel [open $lengths_file]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  set total 0.0
+  set counted 0
+  foreach line [lrange $lines 1 end] {
+    if {![regexp {^grt: \S+ ([0-9.]+) \d+} $line match length]} {
+      utl::error FLW 964 "grt trial: unparsed line in $lengths_file: $line"
+    }
+    set total [expr {$total + $length}]
+    incr counted
+  }
+  puts [format "GRT %s: %d nets, %d routed, %.0f um" $bus [llength $nets] $counted $total]
 }
