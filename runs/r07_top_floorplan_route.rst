@@ -151,7 +151,6 @@ Not checked
 -----------
 
 The clock tree, the global route with repair and detailed routing were not
-run, so the overflow after the tree is not known. The bump points in the
-sign-off configuration still describe the planned 318 x 146 um die and must
-be recomputed for 377.78 x 171.85 um. The partition views came
+run, so the overflow after the tree is not known. Sign-off's own IR drop was
+not run on the new die. The partition views came
 from the placed partition, not from a routed one.
