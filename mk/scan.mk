@@ -19,7 +19,7 @@ scan_write = $(if $(filter 6_final,$(SCAN_STAGE)),, \
   openroad -no_init -no_splash -threads 2 -exit $(CURDIR)/scripts/write_netlist.tcl \
   > $(SCAN_NETLIST_$(1)).log 2>&1 || { cat $(SCAN_NETLIST_$(1)).log; exit 2; })
 
-.PHONY: scan-part scan-top scan-broken scan-bypass sample-stages sample-stages-top
+.PHONY: scan-part scan-top scan-broken scan-bypass scan-en-pulse sample-stages sample-stages-top
 
 scan-part:
 	$(call scan_write,part)
@@ -39,6 +39,15 @@ scan-broken:
 scan-bypass:
 	$(call scan_write,part)
 	$(scan_env) scripts/scan_shift.sh --bypass $(SCAN_BREAK_CHAIN) foe_part $(SCAN_NETLIST_part)
+
+# Passes only when the partition's shift run, built by scan-part, fails the
+# scan_en hold check on a one-cycle pulse
+scan-en-pulse:
+	@test -x $(SCAN_BUILD)/foe_part/obj/Vscan_shift_tb || { echo "scan-en-pulse: run make scan-part first"; exit 2; }
+	@cd $(SCAN_BUILD)/foe_part && ./obj/Vscan_shift_tb +scan_en_pulse > scan_en_pulse.log 2>&1; \
+	if grep -q "^SCAN FAIL: scan_en changed after 1 stable cycles" scan_en_pulse.log; then \
+	  echo "scan-en-pulse: the one-cycle pulse fails the hold check as it must"; \
+	else echo "scan-en-pulse: the pulse was not caught, see $(SCAN_BUILD)/foe_part/scan_en_pulse.log"; exit 1; fi
 
 # The bus check, then two copies cut short that it must fail
 sample-stages:

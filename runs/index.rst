@@ -120,3 +120,13 @@ where the stage has no global or detailed route.
      -
      -
      - ``r06_top_ir_and_route_trial.rst``
+   * - r07
+     - top, base
+     - detailed placement, 73 um strip, global-route trial
+     - +135.8 ps
+     - 0
+     - -9.2 ps
+     - 0
+     -
+     -
+     - ``r07_top_floorplan_route.rst``

@@ -70,6 +70,13 @@ module scan_shift_tb;
     // Reset for 8 edges in functional mode, well past the minimum of 4
     repeat (8) @(negedge clk);
     rst_n = 1'b1;
+
+    // Pulse scan_en for one cycle to see the hold check fail
+    if ($test$plusargs("scan_en_pulse")) begin
+      scan_en = 1'b1;
+      @(negedge clk);
+      scan_en = 1'b0;
+    end
     repeat (2) @(negedge clk);
     $display("scan shift: reset done at %0t", $time);
 
@@ -121,6 +128,23 @@ module scan_shift_tb;
       $display("SCAN FAIL: %0d of %0d chains", failures, CHAINS);
     end
     $finish;
+  end
+
+  // Hold scan_en two cycles around each change, since the flow's constraints
+  // give its paths two cycles
+  int scan_en_stable = 2;
+  logic scan_en_last = 1'b0;
+  always @(posedge clk) begin
+    if (scan_en !== scan_en_last) begin
+      if (scan_en_stable < 2) begin
+        $display("SCAN FAIL: scan_en changed after %0d stable cycles", scan_en_stable);
+        failures++;
+      end
+      scan_en_stable = 1;
+      scan_en_last = scan_en;
+    end else begin
+      scan_en_stable++;
+    end
   end
 
   // Stop a hung simulation

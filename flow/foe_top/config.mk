@@ -48,6 +48,15 @@ export PLACE_DENSITY = 0.50
 export SCAN_CHAIN_SPLIT = rows
 export SCAN_IN_FIRST = 32
 
+# Clock tree
+# The weight macros leave the builder's macro tree and hang on register leaves
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_macros.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_macros_post.tcl
+
+# Finish
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl
+export ADDITIONAL_GDS = $(PART_VIEWS)/6_final.gds
+
 # Floorplan targets held by the checks
 export UTILIZATION_TARGET =
 export PIN_SIDES = {smp_in* north} {smp_out* south} {scan_* south} {sts_* south 0 0.1} {freq_* south 0 0.1} \
