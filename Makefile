@@ -1,6 +1,9 @@
 # Datong-FOE build
 
+# Thread counts, pinned for each level since the router's result follows them
 NUM_CORES ?= 4
+CORES_part ?= 4
+CORES_top ?= 8
 REV ?= base
 FLOW_HOME ?= /opt/orfs/flow
 RTL_DIRS ?= rtl
@@ -13,7 +16,7 @@ help:
 	@echo "Top:        make synth-top floorplan-top globalplace-top place-top cts-top grt-top route-top final-top REV=base|final"
 	@echo "Reports:    make report-part check-part ir-part report-top check-top ir-top grt-trial-top [STAGE=3_place]"
 	@echo "CI:         make ci-flow"
-	@echo "Now:        NUM_CORES=$(NUM_CORES) REV=$(REV)"
+	@echo "Now:        CORES_part=$(CORES_part) CORES_top=$(CORES_top) REV=$(REV)"
 
 # ==============================================================================
 # Flow setup
@@ -39,7 +42,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # One ORFS call for a level, with the thread count pinned
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(DESIGN_$(1))/config.mk \
-  WORK_HOME=$(BUILD) FLOW_VARIANT=$(REV) NUM_CORES=$(NUM_CORES) \
+  WORK_HOME=$(BUILD) FLOW_VARIANT=$(REV) NUM_CORES=$(CORES_$(1)) \
   VERILOG_FILES="$(RTL_$(1))" SDC_FILE=$(SDC_$(1)) \
   DONT_USE_CELLS="$(DONT_USE)" PART_RESULTS=$(RESULTS_part) CONSTRAINTS_SDC=$(SDC_$(1))
 
