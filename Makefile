@@ -169,7 +169,7 @@ $(foreach level,$(LEVELS),$(eval $(call step,$(level),3_place.odb, \
 # ==============================================================================
 
 CTS_VARIABLES := SKIP_CTS_REPAIR_TIMING POST_CTS_TCL CONSTRAINTS_SDC HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
-  CTS_BUF_DISTANCE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_LIST PRE_CTS_TCL DONT_USE_CELLS
+  CTS_BUF_DISTANCE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_LIST PRE_CTS_TCL DONT_USE_CELLS HOLD_BUFFER_PERCENT
 CTS_SCRIPTS_part := post_cts.tcl
 CTS_SCRIPTS_top := post_cts.tcl cts_macros.tcl cts_macros_post.tcl
 $(foreach level,$(LEVELS),$(eval $(call step,$(level),4_cts.odb, \

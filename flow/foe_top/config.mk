@@ -53,6 +53,11 @@ export SCAN_IN_FIRST = 32
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_macros.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_macros_post.tcl
 
+# Hold repair ran out at the default cap of 20% of the cells (5,186 buffers,
+# -69.6 ps left), with the scan paths between the strip's leaves and the
+# ports' minimum delays counted from the mean register arrival
+export HOLD_BUFFER_PERCENT = 45
+
 # Finish
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl
 export ADDITIONAL_GDS = $(PART_VIEWS)/6_final.gds

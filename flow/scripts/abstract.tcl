@@ -29,7 +29,7 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage $::env(ABSTRACT_STAGE)
 set routed [expr {$stage eq "6_final"}]
-set ::clock_tree_built $routed
+set ::clock_tree_built [expr {$stage in {4_cts 5_1_grt 5_route 6_final}}]
 read_db $::env(RESULTS_DIR)/$stage.odb
 read_sdc $sdc_file
 source $::env(LAYER_PARASITICS_FILE)
@@ -61,8 +61,10 @@ if {$view_corner eq "slow"} {
   set lef_file $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
   write_abstract_lef -bloat_occupied_layers $lef_file
 
-  # Cut the signal pins out of the whole-layer obstructions, a pitch around
-  # each, since the writer covers them too and the top could not reach them
+  # Cut the signal pins out of the whole-layer obstructions, since the writer
+  # covers them too and the top could not reach them. Each hole is a pitch
+  # wider than its pin and four pitches longer along the layer's direction,
+  # so that a wire ending on the pin keeps clear of the end-of-line keep-out.
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set holes {}
@@ -74,8 +76,10 @@ if {$view_corner eq "slow"} {
       foreach box [$pin getBoxes] {
         set layer [$box getTechLayer]
         set pitch [$layer getPitch]
-        dict lappend holes [$layer getName] [list [expr {[$box xMin] - $pitch}] [expr {[$box yMin] - $pitch}] \
-          [expr {[$box xMax] + $pitch}] [expr {[$box yMax] + $pitch}]]
+        set along_x [expr {[$layer getDirection] eq "HORIZONTAL" ? 4 * $pitch : $pitch}]
+        set along_y [expr {[$layer getDirection] eq "VERTICAL" ? 4 * $pitch : $pitch}]
+        dict lappend holes [$layer getName] [list [expr {[$box xMin] - $along_x}] [expr {[$box yMin] - $along_y}] \
+          [expr {[$box xMax] + $along_x}] [expr {[$box yMax] + $along_y}]]
       }
     }
   }
@@ -128,7 +132,7 @@ if {$view_corner eq "slow"} {
         set rects [subtract $rects $hole]
       }
       foreach rect $rects {
-        lappend output [format "%sRECT %s ;" $indent [join [lmap value $rect {format %.4g [expr {double($value) / $dbu}]}] " "]]
+        lappend output [format "%sRECT %s ;" $indent [join [lmap value $rect {format %.3f [expr {double($value) / $dbu}]}] " "]]
       }
       incr cut
       continue
