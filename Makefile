@@ -187,7 +187,7 @@ $(foreach level,$(LEVELS),$(eval $(call step,$(level),5_1_grt.odb, \
   $(RESULTS_$(level))/4_cts.odb $(RESULTS_$(level))/4_cts.sdc $(SCRIPTS)/pre_grt.tcl $(TIMING_$(level)), \
   $(ROUTE_VARIABLES) $(TIMING_VARIABLES),do-5_1_grt)))
 
-DETAIL_ROUTE_VARIABLES := DETAILED_ROUTE_ARGS MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS
+DETAIL_ROUTE_VARIABLES := DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS
 $(foreach level,$(LEVELS),$(eval $(call step,$(level),5_route.odb, \
   $(RESULTS_$(level))/5_1_grt.odb $(RESULTS_$(level))/5_1_grt.sdc, \
   $(DETAIL_ROUTE_VARIABLES),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)))

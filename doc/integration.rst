@@ -136,7 +136,8 @@ changing the chip's floorplan or routing. Software reads the revision from the
 ``ID`` register. A script of the project compares the outlines, pins and
 macro placements of the two revisions.
 
-The outline is planned at about 318 x 146 um and is fixed at RTL freeze. The
+The outline proposed at RTL freeze is 393.768 x 176.170 um, with partitions
+of 92.772 x 99.090 um (Design specification, Outline at RTL freeze). The
 block is planned at about 102,000 cells and 18 macros. Both figures are
 planned figures until the frozen databases give them.
 

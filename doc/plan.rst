@@ -473,6 +473,40 @@ The channels of 6 um are well under the 12 um that the specification allows.
 The 3 um band of top rows along the north edge holds the ``smp_in`` port
 buffers.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The first full pass needed more room than planned. The partition was built in
+88.776 x 94.770 um, where the base revision grew from 51.04% at placement to
+56.50% after global route, with 2,117 hold buffers on the scan paths. The
+top's strip had to grow to 73 um before the buses past the weight macros
+could be routed. The outline for the next pass is sized from those measured
+areas:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Value
+     - Derivation
+   * - Partition die
+     - 92.772 x 99.090 um
+     - 4,007 um2 of cells at 51% plus 1,124 um2 of macros gives an 8,987 um2
+       core, kept at the partition's aspect and rounded up to whole sites
+       and rows, with two rows and ten sites of margin
+   * - Top die
+     - 393.768 x 176.170 um
+     - 4 partitions, 3 channels of 6 um and 2.34 um at each end, by a 3 um
+       band, the partition and a 73 um strip, plus 1.08 um of margin
+   * - Ratio
+     - 2.24:1
+     -
+
+The final revision adds 8.0% of cell area at placement, which places it at
+about 55.1% in that outline. It could not be measured after the tree in the
+smaller outline, because it did not legalize there, so that figure is an
+estimate.
+
 Partition
 ~~~~~~~~~
 

@@ -140,7 +140,7 @@ that resets the block while a partition's ``acc_msb_valid`` or ``psum_valid``
 is in flight would be the place to look, and none has been found to catch it.
 
 Coverage over all runs is 100% of lines and 98.8% of branches on both
-revisions. The branches not reached are the saturation of the 16-bit
+revisions, and CI measures it on every change from RTL freeze on. The branches not reached are the saturation of the 16-bit
 counters, which needs 65,535 events, the ``else`` arms of registers that sit
 behind their own clock gate, and the mask gate in the base revision, where
 the mask is tied off.
@@ -157,6 +157,10 @@ writes from the kit's Liberty. A chain fails if it is broken or stuck, or if
 the pattern comes back after another length or with another polarity than
 traced. ``make scan-broken`` and ``make scan-bypass`` pass only when the check
 fails on a copy with one scan input tied low or one flop left out of a chain.
+The testbench also fails if ``scan_en`` changes after fewer than two stable
+cycles, which the top's flow constraints assume when they give its paths two
+cycles. ``make scan-en-pulse`` passes only when a one-cycle pulse of
+``scan_en`` fails that check.
 
 ``make sample-stages`` counts the registers from each ``smp_out`` bit back to
 ``smp_in`` and fails a bit with other than ``u_smp_stage1`` then

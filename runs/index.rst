@@ -130,3 +130,23 @@ where the stage has no global or detailed route.
      -
      -
      - ``r07_top_floorplan_route.rst``
+   * - r08
+     - partition, base
+     - clock tree, global route; detailed route not ended
+     - +9.4 ps (route estimate)
+     - 0
+     - +11.1 ps
+     - 0
+     - 1 (iteration 39)
+     - 4,007.1 um2
+     - ``r08_partition_route.rst``
+   * - r09
+     - top, base
+     - clock tree; global route stopped in pin access
+     - no violation (flow)
+     - 0
+     - +12.0 ps
+     -
+     -
+     -
+     - ``r09_top_clock_tree.rst``

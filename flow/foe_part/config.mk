@@ -38,3 +38,8 @@ export IR_LIMIT_PCT = 0.75
 # The router left one M5 tile over capacity at the platform's 25% adjustment,
 # with M6 at 4% use, and asked for 23%.
 export GRT_LAYER_ADJUSTMENT = 0.20
+
+# The router held one violation from iteration 22 to iteration 39, and its
+# late iterations each took 1 to 14 minutes. It stops after 30 iterations,
+# and a scripted repair on the routed database takes what is left.
+export DETAILED_ROUTE_END_ITERATION = 30
