@@ -81,8 +81,8 @@ layer, edges in exact units), the views written again and the top built
 again from its floorplan. The clock tree then took 7,320 hold buffers, and
 global route stopped at the same pin.
 
-Three trials in a session on the top's tree database then ran the router's
-pin access alone:
+Trials in a session on the top's tree database then ran the router's pin
+access alone:
 
 .. list-table::
    :header-rows: 1
@@ -95,9 +95,13 @@ pin access alone:
      - DRT-0073 on the same pin
    * - The M4 and M6 obstructions removed
      - DRT-0073 on the same pin
+   * - Every obstruction removed, and the top's power shapes within 2 um
+     - DRT-0073 on the same pin
 
-So neither the obstructions nor the track offset cause it, and the cause is
-still open. Within 0.6 um of the pin the top has only an M7 VDD strap and an
+A fourth trial left ``cfg_rdata[31]`` of every partition unconnected, and
+the router then stopped at ``u_part0/smp_in[0]`` on the north edge. So the
+failure is general to the partition's pins in the top, neither the
+obstructions nor the track offset cause it, and the cause is still open. Within 0.6 um of the pin the top has only an M7 VDD strap and an
 M8 VSS strap with its via stack, and no cell.
 
 What was not run

@@ -82,9 +82,10 @@ each end of the row. This pass was built on the smaller outline (partition
   `signoff run`, the clock report, the scan shift simulation and the
   sample-bus count of a routed netlist wait on it.
 - The top's global route stops in the router's pin access on
-  `u_part0/cfg_rdata[31]` (DRT-0073). Neither the partition's obstructions
-  nor the track offset of the partitions cause it (run r09), and the cause is
-  not found. The top's detailed route, GDS, whole sign-off, flat timing,
+  `u_part0/cfg_rdata[31]` (DRT-0073), and with that pin left unconnected on
+  `u_part0/smp_in[0]`, so the failure is general to the partition's pins.
+  Neither the partition's obstructions nor the track offset of the
+  partitions cause it (run r09), and the cause is not found. The top's detailed route, GDS, whole sign-off, flat timing,
   clock report and routed scan shift wait on it.
 - The top's tree needs 7,320 hold buffers, about a sixth of its own cell area,
   because of the spread between its register tree's branches and a 74 ps
