@@ -97,6 +97,10 @@ access alone:
      - DRT-0073 on the same pin
    * - Every obstruction removed, and the top's power shapes within 2 um
      - DRT-0073 on the same pin
+   * - The floorplan databases before and after the power grid
+     - DRT-0073 on the same pin
+   * - Every signal pin 0.192 um longer into the partition, no obstruction
+     - DRT-0073 on the same pin
 
 A fourth trial left ``cfg_rdata[31]`` of every partition unconnected, and
 the router then stopped at ``u_part0/smp_in[0]`` on the north edge. So the
