@@ -39,7 +39,7 @@ come from the commits that their records give.
 | Core clock 888 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | partition after global route, functional mode: +9.4 ps with global-route parasitics; top after its tree: no violation in the flow's constraints | r08, r09 |
 | Hold at FF | partition after global route +11.1 ps with 2,117 hold buffers; top after its tree +12.0 ps with 7,320 hold buffers | r08, r09 |
 | Pass at most 160 cycles, estimate at most 2,000 (four lanes) | 141 and 1,796 cycles | testbench `test=workload` |
-| About 22,000 cells a partition, 14,000 in the top (four lanes) | partition 31,286 cells after global route, with 5,586 buffers and 2,897 scan flops; top 19,397 cells at synthesis (sign-off's `size` check passes) and 22,368 placed before its tree | r05, r08 |
+| About 22,000 cells a partition, 14,000 in the top (four lanes) | partition 20,864 cells at trial synthesis and 31,286 after global route with 5,586 buffers and 2,897 scan flops, 42% over the estimate with `LANES` = 4; top 19,397 cells at synthesis (sign-off's `size` check passes) and 22,368 placed before its tree | r05, r08 |
 | Partition utilization 51% base, 55% final, on one outline (final database) | base 56.50% after global route in 88.78 x 94.77 um; final 55.14% after placement, not measured after its tree, since it did not legalize there | r08 |
 | SLVT at most 35% of cells | partition 23.3% after global route; top 10.6% after placement | r05, r08 |
 | Static IR drop: 0.75% in a partition, 2.25% in the top | partition 0.475% (VDD) and 0.465% (VSS) after placement; top 1.94% (VDD) and 1.31% (VSS) after placement, with the flow's own analysis | r03, r07 |
@@ -49,8 +49,8 @@ come from the commits that their records give.
 
 ## RTL freeze
 
-The RTL of both revisions is frozen at this commit. It has not changed since
-commit `42bfd69`, and it passes its testbench, coverage (100% of lines and
+The RTL of both revisions is frozen from commit `1a7345a` on. It has not
+changed since commit `42bfd69`, and it passes its testbench, coverage (100% of lines and
 98.8% of branches on both revisions, in CI), mutants and the four-state reset
 check. From now on an RTL change needs a reason from a report, a review or a
 failing test.
