@@ -120,8 +120,8 @@ make ci
 lock,design,bench,coverage` on each level and revision, the mutants of both
 revisions, the flow of the base partition through global placement with its
 own checks, `signoff run --early` on both levels, and the four-state reset
-check, and ends with `ci: N passed, M failed`. It took 28 minutes (12 passed, 0 failed) in a
-fresh clone of commit `7c54f5d` on this machine (15 cores).
+check, and ends with `ci: N passed, M failed`. It took 33 minutes (12 passed, 0 failed) in a
+fresh clone of commit `4866832` on this machine (15 cores).
 
 ## Building
 
