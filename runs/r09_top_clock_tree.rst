@@ -103,9 +103,13 @@ access alone:
      - DRT-0073 on the same pin
 
 A fourth trial left ``cfg_rdata[31]`` of every partition unconnected, and
-the router then stopped at ``u_part0/smp_in[0]`` on the north edge. So the
-failure is general to the partition's pins in the top, neither the
-obstructions nor the track offset cause it, and the cause is still open. Within 0.6 um of the pin the top has only an M7 VDD strap and an
+the router then stopped at ``u_part0/smp_in[0]`` on the north edge.
+
+The three rows that remove obstructions tested nothing. They called
+``odb::dbBox_destroy`` on the master's obstruction boxes, which leaves a
+master's obstructions in place (945 boxes before and after), and the router
+logged the same M5 shape count as without the change. The cause was found
+in run r12: the holes were too narrow for the wide-metal spacing rule. Within 0.6 um of the pin the top has only an M7 VDD strap and an
 M8 VSS strap with its via stack, and no cell.
 
 What was not run

@@ -62,9 +62,12 @@ if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $lef_file
 
   # Cut the signal pins out of the whole-layer obstructions, since the writer
-  # covers them too and the top could not reach them. Each hole is a pitch
-  # wider than its pin and four pitches longer along the layer's direction,
-  # so that a wire ending on the pin keeps clear of the end-of-line keep-out.
+  # covers them too and the top could not reach them. Each hole is two
+  # pitches wider than its pin on each side, because with USEMINSPACING OBS
+  # OFF in the technology LEF the router spaces a wire on the pin from the
+  # obstruction by the wide-metal rule (72 nm on M5). It is four pitches
+  # longer along the layer, so that a wire ending on the pin keeps clear of
+  # the end-of-line keep-out.
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set holes {}
@@ -76,8 +79,8 @@ if {$view_corner eq "slow"} {
       foreach box [$pin getBoxes] {
         set layer [$box getTechLayer]
         set pitch [$layer getPitch]
-        set along_x [expr {[$layer getDirection] eq "HORIZONTAL" ? 4 * $pitch : $pitch}]
-        set along_y [expr {[$layer getDirection] eq "VERTICAL" ? 4 * $pitch : $pitch}]
+        set along_x [expr {[$layer getDirection] eq "HORIZONTAL" ? 4 * $pitch : 2 * $pitch}]
+        set along_y [expr {[$layer getDirection] eq "VERTICAL" ? 4 * $pitch : 2 * $pitch}]
         dict lappend holes [$layer getName] [list [expr {[$box xMin] - $along_x}] [expr {[$box yMin] - $along_y}] \
           [expr {[$box xMax] + $along_x}] [expr {[$box yMax] + $along_y}]]
       }
