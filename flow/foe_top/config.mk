@@ -53,10 +53,14 @@ export SCAN_IN_FIRST = 32
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_macros.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_macros_post.tcl
 
-# Hold repair ran out at the default cap of 20% of the cells (5,186 buffers,
-# -69.6 ps left), with the scan paths between the strip's leaves and the
-# ports' minimum delays counted from the mean register arrival
-export HOLD_BUFFER_PERCENT = 45
+# Line up the leaves, the gated branches and the partitions after the tree
+# with chains of this buffer, up to the latest leaf. BUFx2 tracked the tree
+# less well from the fast corner to the slow one.
+export CTS_BALANCE_CELL = BUFx4_ASAP7_75t_L
+
+# Free the kit's delay cells for the hold repair after the tree, where one
+# cell then mends most endpoints
+export HOLD_DELAY_CELLS = */HB*xp67_ASAP7_75t_L
 
 # Finish
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl
