@@ -150,3 +150,13 @@ where the stage has no global or detailed route.
      -
      -
      - ``r09_top_clock_tree.rst``
+   * - r11
+     - top, base
+     - clock tree balanced after the build, 2,509 hold buffers
+     - +13.5 ps (after the tree)
+     - 0
+     - +11.8 ps (after the tree)
+     -
+     -
+     -
+     - ``r11_top_clock_tree.rst``
