@@ -100,6 +100,10 @@ session and ran the hook's repair.
      - 0
      - 7,320
      -
+   * - stock tree, delay cells free, default cap
+     - 0
+     - 2,932
+     - setup +10.8 ps after repair
    * - clusters of 10 within 20 um, ``-balance_levels``
      - (tree only)
      -
@@ -128,6 +132,11 @@ session and ran the hook's repair.
      - 153
      - 2,509
      - slow corner: sinks over 50 ps
+
+The delay cells alone bring the hold buffers from 7,320 to 2,932, since an
+HB4xp67 mends in one cell what took two or three BUFx2. The balance then
+costs 153 cells and saves 423 hold buffers, and it is what brings the skew
+down.
 
 Moving the late leaf buffers one level up, onto the net ahead of their
 branch buffer, made the latest sink 11 ps later, and that trial was dropped.
