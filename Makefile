@@ -4,6 +4,9 @@
 NUM_CORES ?= 4
 CORES_part ?= 4
 CORES_top ?= 8
+# The detailed router of a level runs at its own pinned count
+ROUTE_CORES_part ?= 8
+ROUTE_CORES_top ?= 8
 REV ?= base
 FLOW_HOME ?= /opt/orfs/flow
 RTL_DIRS ?= rtl
@@ -53,7 +56,8 @@ space := $(subst ,, )
 # Settings of a level, printed once a run for the content sums. The file is
 # replaced whole, so that a second run of make never reads it half written.
 ALL_VARIABLES = $(SYNTH_VARIABLES) $(FLOORPLAN_VARIABLES) $(MACRO_VARIABLES) $(TAP_VARIABLES) \
-  $(PDN_VARIABLES) $(PLACE_VARIABLES) $(TIMING_VARIABLES)
+  $(PDN_VARIABLES) $(PLACE_VARIABLES) $(TIMING_VARIABLES) $(CTS_VARIABLES) $(ROUTE_VARIABLES) \
+  $(DETAIL_ROUTE_VARIABLES) $(FINISH_VARIABLES)
 $(foreach level,$(LEVELS),$(eval $(STAMPS_$(level))/variables.txt: FORCE ; \
   @mkdir -p $$(@D) && $$(call orfs,$(level)) $$(addprefix print-,$$(sort $$(ALL_VARIABLES))) > $$@.$$$$$$$$ \
   && mv $$@.$$$$$$$$ $$@))
@@ -169,9 +173,10 @@ $(foreach level,$(LEVELS),$(eval $(call step,$(level),3_place.odb, \
 # ==============================================================================
 
 CTS_VARIABLES := SKIP_CTS_REPAIR_TIMING POST_CTS_TCL CONSTRAINTS_SDC HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
-  CTS_BUF_DISTANCE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_LIST PRE_CTS_TCL DONT_USE_CELLS HOLD_BUFFER_PERCENT
+  CTS_BUF_DISTANCE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_LIST CTS_ARGS PRE_CTS_TCL DONT_USE_CELLS \
+  HOLD_BUFFER_PERCENT CTS_BALANCE_CELL HOLD_DELAY_CELLS
 CTS_SCRIPTS_part := post_cts.tcl
-CTS_SCRIPTS_top := post_cts.tcl cts_macros.tcl cts_macros_post.tcl
+CTS_SCRIPTS_top := post_cts.tcl cts_macros.tcl cts_macros_post.tcl cts_balance.tcl
 $(foreach level,$(LEVELS),$(eval $(call step,$(level),4_cts.odb, \
   $(RESULTS_$(level))/3_place.odb $(RESULTS_$(level))/3_place.sdc $(SDC_$(level)) \
   $(addprefix $(SCRIPTS)/,$(CTS_SCRIPTS_$(level))) $(TIMING_$(level)), \
@@ -190,18 +195,30 @@ $(foreach level,$(LEVELS),$(eval $(call step,$(level),5_1_grt.odb, \
 DETAIL_ROUTE_VARIABLES := DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS
 $(foreach level,$(LEVELS),$(eval $(call step,$(level),5_route.odb, \
   $(RESULTS_$(level))/5_1_grt.odb $(RESULTS_$(level))/5_1_grt.sdc, \
-  $(DETAIL_ROUTE_VARIABLES),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)))
+  $(DETAIL_ROUTE_VARIABLES),NUM_CORES=$(ROUTE_CORES_$(level)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)))
 
 # ==============================================================================
 # Finish: final database, extraction, netlist, GDS
 # ==============================================================================
 
-FINISH_VARIABLES := PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY ADDITIONAL_GDS
-FINISH_SCRIPTS_part :=
-FINISH_SCRIPTS_top := $(SCRIPTS)/final_rc.tcl $(RESULTS_part)/6_final.gds
+# The routing repair takes the place of the platform's metal fill, which
+# ASAP7 does not use, and writes 6_1_fill.odb
+FINISH_VARIABLES := PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY ADDITIONAL_GDS ROUTE_REPAIR_ROUNDS FILL_CELLS
+FINISH_SCRIPTS_part := $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/pre_grt.tcl
+FINISH_SCRIPTS_top := $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/pre_grt.tcl $(SCRIPTS)/final_rc.tcl $(RESULTS_part)/6_final.gds
+route_repair = flock $(STAMPS_$(1))/lock $(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES_$(1)) run \
+  RUN_SCRIPT=$(SCRIPTS)/route_repair.tcl RUN_LOG_NAME_STEM=6_1_repair
 $(foreach level,$(LEVELS),$(eval $(call step,$(level),6_final.gds, \
   $(RESULTS_$(level))/5_route.odb $(RESULTS_$(level))/5_route.sdc $(FINISH_SCRIPTS_$(level)), \
-  $(FINISH_VARIABLES),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)))
+  $(FINISH_VARIABLES),do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(call route_repair,$(level)))))
+
+# A stage's constraints come with its database
+$(foreach level,$(LEVELS),$(foreach stage,2_1_floorplan 2_floorplan 3_place 4_cts 5_1_grt 5_route, \
+  $(eval $(RESULTS_$(level))/$(stage).sdc: $(RESULTS_$(level))/$(stage).odb ;)))
+
+# The final database, netlist and parasitics come with the GDS
+$(foreach level,$(LEVELS),$(eval $(addprefix $(RESULTS_$(level))/6_final.,odb v spef sdc): \
+  $(RESULTS_$(level))/6_final.gds ;))
 
 # ==============================================================================
 # Partition views for the top, one session a corner

@@ -43,3 +43,10 @@ export GRT_LAYER_ADJUSTMENT = 0.20
 # late iterations each took 1 to 14 minutes. It stops after 30 iterations,
 # and a scripted repair on the routed database takes what is left.
 export DETAILED_ROUTE_END_ITERATION = 30
+
+# The repair's first round rerouted the short's net, but the router's first
+# passes went over the whole block again (73 violations, then 1 by the fifth
+# iteration) and had not ended after 25 minutes. Until the repair is
+# confined to the marker's region, the finish step takes the routed database
+# as it is, with its one M3 short to a VDD via stack.
+export ROUTE_REPAIR_ROUNDS = 0

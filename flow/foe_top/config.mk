@@ -62,6 +62,11 @@ export CTS_BALANCE_CELL = BUFx4_ASAP7_75t_L
 # cell then mends most endpoints
 export HOLD_DELAY_CELLS = */HB*xp67_ASAP7_75t_L
 
+# Routing
+# As in the partition, the router stops after 30 iterations and the routing
+# repair in the finish step takes what is left
+export DETAILED_ROUTE_END_ITERATION = 30
+
 # Finish
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl
 export ADDITIONAL_GDS = $(PART_VIEWS)/6_final.gds
