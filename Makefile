@@ -205,12 +205,18 @@ $(foreach level,$(LEVELS),$(eval $(call step,$(level),5_route.odb, \
 # ASAP7 does not use, and writes 6_1_fill.odb
 FINISH_VARIABLES := PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY ADDITIONAL_GDS ROUTE_REPAIR_ROUNDS FILL_CELLS
 FINISH_SCRIPTS_part := $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/pre_grt.tcl
-FINISH_SCRIPTS_top := $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/pre_grt.tcl $(SCRIPTS)/final_rc.tcl $(RESULTS_part)/6_final.gds
+FINISH_SCRIPTS_top := $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/pre_grt.tcl $(SCRIPTS)/final_rc.tcl $(RESULTS_part)/foe_part_merge.gds
 route_repair = flock $(STAMPS_$(1))/lock $(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES_$(1)) run \
   RUN_SCRIPT=$(SCRIPTS)/route_repair.tcl RUN_LOG_NAME_STEM=6_1_repair
 $(foreach level,$(LEVELS),$(eval $(call step,$(level),6_final.gds, \
   $(RESULTS_$(level))/5_route.odb $(RESULTS_$(level))/5_route.sdc $(FINISH_SCRIPTS_$(level)), \
   $(FINISH_VARIABLES),do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(call route_repair,$(level)))))
+
+# The partition's GDS for the top's merge, with its via cells renamed so that
+# they cannot merge with the top's vias of the same name
+PYTHON_EXE ?= python3
+$(RESULTS_part)/foe_part_merge.gds: $(RESULTS_part)/6_final.gds scripts/gds_prefix.py
+	$(PYTHON_EXE) scripts/gds_prefix.py $< $@
 
 # A stage's constraints come with its database
 $(foreach level,$(LEVELS),$(foreach stage,2_1_floorplan 2_floorplan 3_place 4_cts 5_1_grt 5_route, \

@@ -69,7 +69,7 @@ export DETAILED_ROUTE_END_ITERATION = 30
 
 # Finish
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl
-export ADDITIONAL_GDS = $(PART_VIEWS)/6_final.gds
+export ADDITIONAL_GDS = $(PART_VIEWS)/foe_part_merge.gds
 
 # Floorplan targets held by the checks
 export UTILIZATION_TARGET =
