@@ -28,6 +28,13 @@ model = ["sim/fakeregfile_128x64.sv"]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
+# The base revision has no writable register in the partition, so its write
+# data is read only by the final revision's bin-exclusion mask
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata"]
+reason = "cfg_wdata loads only the final revision's bin-exclusion mask; the base revision's partition registers are read-only"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
