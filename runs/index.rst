@@ -150,6 +150,16 @@ where the stage has no global or detailed route.
      -
      -
      - ``r09_top_clock_tree.rst``
+   * - r10
+     - partition, base
+     - detailed route, repair tried, GDS, views, whole sign-off
+     - +8.1 ps (sign-off, extracted)
+     - 0
+     - +7.2 ps (sign-off)
+     - 0
+     - 1 (M3 short)
+     - 4,007.1 um2
+     - ``r10_partition_finish.rst``
    * - r11
      - top, base
      - clock tree balanced after the build, 2,509 hold buffers
@@ -160,3 +170,13 @@ where the stage has no global or detailed route.
      -
      -
      - ``r11_top_clock_tree.rst``
+   * - r12
+     - top, base
+     - pin access fixed, clock tree, routing, GDS, whole sign-off
+     - met (sign-off, partition views); -66.4 ps (flat timing)
+     - 0 (sign-off); -66.4 ps (flat timing)
+     - -4.0 ps (sign-off); -16.0 ps (flat timing)
+     - 0
+     - 0
+     -
+     - ``r12_top_pin_access_route.rst``

@@ -1,0 +1,91 @@
+Top pin access and first routing
+================================
+
+The top's global route of run r09 stopped in the router's pin access on the
+partitions' pins. This run found the cause, wrote the partition views again
+and took the top through its clock tree, global route and detailed route
+(8 threads).
+
+Pin access
+----------
+
+The router stopped at the first partition pin that it could not reach::
+
+   [ERROR DRT-0073] No access point for u_part0/cfg_rdata[31] (foe_part).
+
+A small case with one partition instance on the top's tracks, with one pin
+connected at a time, showed which pins fail. Pins inside a row of pins 96 nm
+apart (``cfg_rdata[29]``, ``cfg_rdata[30]``) were reached. The pins at the
+ends of the two south rows (``cfg_rdata[31]``, ``tap_valid``,
+``smp_out[112]``, ``tap_data[159]``) and every lone pin on the north edge
+(``smp_in[0]``, ``smp_in[1]``) were not. In a row the holes around the pins
+merge, so no obstruction stands beside an inner pin. Beside an end pin, the
+obstruction ran 48 nm from the pin's side over its whole length::
+
+   PIN cfg_rdata[31]   LAYER M5 ; RECT 75.408 0 75.432 0.192 ;
+   OBS                 LAYER M5 ; RECT 75.480 0.000 88.236 94.770 ;
+
+The technology LEF sets ``USEMINSPACING OBS OFF``, so the router spaces a
+wire from an obstruction by the obstruction's drawn width. The obstruction is
+the whole layer, and M5's spacing table asks 72 nm at that width. M4 and M6
+are obstructed whole over the partition, so the only access to an M5 pin is a
+planar wire from the edge, and a wire on the pin breaks the 72 nm rule to the
+obstruction beside it. With the hole widened to 60 and 71 nm the pin still
+failed, and at 72 and 96 nm all 904 pins of the instance were reached.
+
+The partition's LEF writer now cuts each hole two pitches wider than its pin
+on each side (96 nm on M5) and, as before, four pitches longer along the
+layer. The trials of run r09 that removed obstructions had not removed any,
+because ``odb::dbBox_destroy`` leaves a master's obstructions in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - Holes one pitch wider than the pin (48 nm)
+     - DRT-0073 at ``u_part0/cfg_rdata[31]``
+   * - Holes two pitches wider (96 nm), full top
+     - 4,461 pins reached, none without an access point
+   * - Old holes with ``USEMINSPACING OBS ON`` in the session
+     - every pin reached (not used, since it relaxes the rule for every
+       obstruction, the weight macros' too)
+
+Views, tree and global route
+----------------------------
+
+The partition views were written again from the partition's global-route
+database with the new holes (``make abstract-part ABSTRACT_STAGE=5_1_grt``),
+since the partition's detailed route was still running, and the top was
+built again from its floorplan. Its tree was built with the balancing step
+of run r11 as it stood at that time, with BUFx2 chains (r11 settled on BUFx4
+afterwards), and took 2,685 hold buffers::
+
+   final |  0 | 2685 |  0 | +0.7% | 12.007 | 0.000 | u_tap_input/part_data[595]$_DFF_P_/D
+
+Pin access then reached every pin, and global route was clean::
+
+   [INFO DRT-0078]   Complete 4461 pins.
+   Total   4228796   755460   17.86%   0 /  0 /  0
+
+Repair after global route added 2 buffers and 394 hold buffers, for 26,271
+instances in all (the four partitions and two weight macros among them).
+
+Detailed route
+--------------
+
+The router (8 threads) ended clean after seven iterations in 71 minutes,
+with no antenna violation, so the routing repair of the finish step had
+nothing to do::
+
+   iteration   0     1     2    3   4   5   6
+   violations  9120  1146  760  11  5   5   0
+
+The finish step then read the partition's views from its routed database
+(``make abstract-part``) and merged the partition's GDS into the top's.
+Because the top was built on the views from the partition's global route,
+its tree was balanced to a partition insertion of 119.7 to 155.0 ps at the
+fast corner, against 117.8 to 161.2 ps in the routed partition's view.
+A clean ``make signoff`` builds the top on the routed partition's views and
+the committed balance step instead, so its figures will differ from this
+run's.

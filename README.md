@@ -10,41 +10,53 @@ exactly two register stages. The block runs on one clock at 1.125 GHz
 (888 ps) on ASAP7, in a `base` and a `final` revision on one outline. The
 final revision adds a 512-bit bin-exclusion mask in each partition.
 
-![Partition after global route, base revision](doc/images/foe_part_base_grt.png)
+![Routed partition, base revision](doc/images/foe_part_base_routed.png)
 
-*The partition `foe_part` (base revision) after its clock tree and global
-route, from run r08. The four averaging macros are dark grey at the west and
-east edges, the two sample-bus stages sit in the bands along the north and
-south edges, and the colours mark the power lanes, the averaging banks, the
-weighted-sum lanes and the register port. Buffers (the hold buffers among
-them), taps and fill are light grey. Drawn by `scripts/layout_picture.py`.*
+*The partition `foe_part` (base revision) after detailed route, from its GDS
+of run r10, with the routing metals from M3 up (M1, M2 and the implants are
+left out). The four averaging macros stand at the west and east edges under
+their power straps, and the two sample-bus stages fill the bands along the
+north and south edges. Drawn by `scripts/gds_picture.py`.*
 
 ## Status
 
-**Nothing is signed off.** The RTL of both revisions is frozen (see below).
-The base partition has its clock tree and a clean global route, and its
-detailed route had come down to one violation when this pass stopped, so it
-has no routed database or GDS yet (run r08). The top is placed on a new
-outline and has its clock tree, but its global route stops in pin access at
-one partition pin (run r09). Neither level has had its whole `signoff run`.
-Every item that is not met is listed in `signoff/pending` with its reason.
+**Nothing is signed off.** Both levels of the base revision now have a
+routed database and a GDS, and each has had its whole `signoff run` in both
+modes at every corner. Neither is a `SIGNOFF PASS`: every miss is listed in
+`signoff/pending` with its figure. The RTL of both revisions is frozen (see
+below).
+
+- The partition (run r10) routed down to one M3 short against a VDD via
+  stack, which the router held from iteration 22 and the routing repair did
+  not remove in its time. Sign-off's timing passes at every corner and mode,
+  and its DRC finds no violation. LVS and the routing check report the one
+  short, and seven `scan_out` ports lack a port buffer.
+- The top (run r12) routed clean. It was built on the partition views from
+  the partition's global-route database and a tree balanced with an earlier
+  state of the balance step, so a clean `make signoff` rebuilds it and its
+  figures will change. Sign-off reads it with the routed partition's views
+  and finds hold misses of a few ps on one or two endpoints, 28 pins over the
+  320 ps slew limit, two unbuffered `scan_out` ports and the LEF difference
+  between the two sets of views. Flat timing across both levels misses setup
+  by 66.4 ps on one path into `u_part3` and hold by up to 16.0 ps on the
+  `tap_data` inputs.
 
 The figures below come from the runs they name, which are recorded in
-`runs/`. The partition's tree and global route ran on the flow of commit
-`5a5ada2` and the top's tree on that of commit `0d53567`. Earlier figures
-come from the commits that their records give.
+`runs/`. Runs r10 and r12 ran on the flow of commit `7bb5575` (the top's GDS
+on that of commit `8b7d376`) and their sign-off on commit `d4941c1`.
+Earlier figures come from the commits that their records give.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 888 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | partition after global route, functional mode: +9.4 ps with global-route parasitics; top after its tree: no violation in the flow's constraints | r08, r09 |
-| Hold at FF | partition after global route +11.1 ps with 2,117 hold buffers; top after its tree +12.0 ps with 7,320 hold buffers | r08, r09 |
+| Core clock 888 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | partition +8.1 ps (sign-off, extracted, functional mode); top met with the partition views (sign-off), -66.4 ps on `u_part_bus/part_addr[0]` to `u_part3` in flat timing | r10, r12 |
+| Hold at FF, 8 ps uncertainty | partition +7.2 ps (sign-off) with 2,117 hold buffers; top -4.0 ps on 2 endpoints (sign-off) and -16.0 ps on 30 `tap_data` endpoints (flat timing, slow corner) | r10, r12 |
 | Pass at most 160 cycles, estimate at most 2,000 (four lanes) | 141 and 1,796 cycles | testbench `test=workload` |
-| About 22,000 cells a partition, 14,000 in the top (four lanes) | partition 20,864 cells at trial synthesis and 31,286 after global route with 5,586 buffers and 2,897 scan flops, 42% over the estimate with `LANES` = 4; top 19,397 cells at synthesis (sign-off's `size` check passes) and 22,368 placed before its tree | r05, r08 |
-| Partition utilization 51% base, 55% final, on one outline (final database) | base 56.50% after global route in 88.78 x 94.77 um; final 55.14% after placement, not measured after its tree, since it did not legalize there | r08 |
-| SLVT at most 35% of cells | partition 23.3% after global route; top 10.6% after placement | r05, r08 |
-| Static IR drop: 0.75% in a partition, 2.25% in the top | partition 0.475% (VDD) and 0.465% (VSS) after placement; top 1.94% (VDD) and 1.31% (VSS) after placement, with the flow's own analysis | r03, r07 |
-| Sample bus through exactly two register stages | all 256 partition bits and all 1,024 top bits through `u_smp_stage1` and `u_smp_stage2` (`make sample-stages`, placed netlists) | verification |
-| Scan: every flop on one of 8 chains a level | partition 8 chains of 362 or 363 flops, top 8 own chains of 579 or 580, shifted through in simulation (placed netlists) | verification |
+| About 22,000 cells a partition, 14,000 in the top (four lanes) | partition 20,864 cells at trial synthesis and 31,286 routed with 5,586 buffers and 2,897 scan flops, 42% over the estimate with `LANES` = 4; top 19,397 cells at synthesis (sign-off's `size` check passes) | r05, r10 |
+| Partition utilization 51% base, 55% final, on one outline (final database) | base 56.50% routed in 88.78 x 94.77 um; final 55.14% after placement, not measured after its tree, since it did not legalize there | r08, r10 |
+| SLVT at most 35% of cells | partition 23.3% routed; top 10.6% after placement | r05, r10 |
+| Static IR drop: 0.75% in a partition, 2.25% in the top | partition 0.384% (sign-off, routed); top 1.94% (VDD) and 1.31% (VSS) after placement, with the flow's own analysis | r07, r10 |
+| Sample bus through exactly two register stages | all 256 partition bits through `u_smp_stage1` and `u_smp_stage2` in the routed netlist, and all 1,024 top bits (`make sample-stages`, `make sample-stages-top`) | r10, r12 |
+| Scan: every flop on one of 8 chains a level | partition 8 chains of 362 or 363 flops, top 8 own chains of 579 or 580, shifted through in simulation of the routed netlists | r10, r12 |
 | Outline about 2.2:1, channels at most 12 um | 377.78 x 171.85 um (2.20), 6 um channels | r07 |
 
 ## RTL freeze
@@ -74,33 +86,38 @@ each end of the row. This pass was built on the smaller outline (partition
 
 ## What is open
 
-- The partition's detailed route: one M3 short was left from iteration 22 to
-  iteration 39 of 64, and the run had not ended when this pass stopped (run
-  r08). The flow now stops the router after 30 iterations, and a scripted
-  repair of the last violations on the routed database is still to be
-  written. Fill, GDS, extraction, the views from a routed database, the whole
-  `signoff run`, the clock report, the scan shift simulation and the
-  sample-bus count of a routed netlist wait on it.
-- The top's global route stops in the router's pin access on
-  `u_part0/cfg_rdata[31]` (DRT-0073), and with that pin left unconnected on
-  `u_part0/smp_in[0]`, so the failure is general to the partition's pins.
-  Neither the partition's obstructions nor the track offset of the
-  partitions cause it (run r09), and the cause is not found. The top's detailed route, GDS, whole sign-off, flat timing,
-  clock report and routed scan shift wait on it.
-- The top's tree needs 7,320 hold buffers, about a sixth of its own cell area,
-  because of the spread between its register tree's branches and a 74 ps
-  leaf (run r09). The tree's skew must come down.
-- The partition needs 2,117 hold buffers after its tree, nearly all on the
-  scan paths between neighbouring flops, and grows from 51.04% at placement
-  to 56.50%. The final revision did not legalize after its 2,127 hold buffers
-  in the current outline, so its utilization on a final database is not
-  measured.
+- The partition's one M3 short (run r10). The routing repair's reroute ran
+  the router's first passes over the whole block again and was stopped after
+  25 minutes at one violation, so the partition sets `ROUTE_REPAIR_ROUNDS =
+  0` for now. The repair must be confined to the marker's region, or the
+  cell next to the via stack moved, before the next pass.
+- `scan_out` has no port buffer on 7 of the partition's 8 chains and on 2 of
+  the top's, because the chains are stitched after the flow buffers the
+  ports.
+- The top must be built again on the routed partition's views and the
+  committed tree balance (run r11). Run r12's top was balanced to the views
+  from the partition's global route, and sign-off reads the routed
+  partition's LEF, which differs from the one the top was built with in its
+  implant and metal obstructions.
+- The top's timing with the routed partition: one `u_part_bus` buffer
+  (`place5592`) drives `addr[0]` of three partitions over about 200 um, with
+  291 ps of wire delay and an 871 ps slew at `u_part3`, which misses setup by
+  66.4 ps in flat timing. Sign-off finds 28 pins over the 320 ps slew limit
+  (worst 405 ps on `u_pass_fanout/_568_/Y`) and one over its capacitance
+  limit. The flow's repair after the tree and global route did not see them,
+  so its wire estimate must be checked against the extracted parasitics.
+- Hold: sign-off with the partition views misses by 2.8 ps at SS and 4.0 ps at
+  FF on the scan input of `u_weight_table/g_stage[3].part_q[23]`, and flat
+  timing by up to 16.0 ps on 30 `tap_data` inputs at the slow corner.
+- The top needs 2,509 to 2,685 hold buffers after its tree (runs r11, r12),
+  set by the ports' minimum input delays, the weight macros' input hold and
+  the 12 ps margin.
+- The final revision did not legalize after its 2,127 hold buffers in the
+  current outline, so its utilization on a final database is not measured.
+  The next pass is built on the proposed outline above.
 - The partition's flow constraints, unlike the top's, still time `scan_en` at
-  the functional period, so the flow reports -26.2 ps at the clock gates'
-  test pins and repairs in vain for a few minutes a step. No sign-off mode
-  has that path.
-- Flat timing and the clock report have run only on development data and on
-  the partition's tree (run r08), not on routed databases.
+  the functional period, so the flow reports -36.3 ps at the power gate's
+  test pin. No sign-off mode has that path.
 
 ## Tools
 
@@ -131,7 +148,7 @@ fresh clone of commit `4866832` on this machine (15 cores).
 | `scripts/fourstate.sh base` | the four-state reset check in Icarus |
 | `make final-part REV=base` | the partition through clock tree, routing and GDS |
 | `make abstract-part REV=base` | the partition's LEF and its slow, typical and fast Liberty, one corner a session |
-| `make route-top REV=base` | the top through clock tree and routing |
+| `make final-top REV=base` | the top through clock tree, routing and GDS, with the partition's GDS merged |
 | `make report-part REV=base STAGE=6_final` | cells, utilization, SLVT share and timing |
 | `make ir-part REV=base STAGE=3_place` | static IR drop of the partition |
 | `make scan-part`, `make scan-top` | the scan shift simulation of the routed netlists (`SCAN_STAGE=3_place` for placed ones) |
@@ -141,9 +158,9 @@ fresh clone of commit `4866832` on this machine (15 cores).
 | `make compare-revisions` | the two revisions' outlines, pins, macros and grid compared |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` and the project's own checks (outside CI, some hours) |
 
-The partition's flow runs on 4 threads and the top's on 8, pinned in the
-Makefile, since the router's result follows the thread count. `build/` holds
-every result. Make it a link to a folder with room, since a routed level
+The partition's flow runs on 4 threads and the top's on 8, and the detailed
+router of each level on 8, pinned in the Makefile so that a run repeats
+exactly. `build/` holds every result. Make it a link to a folder with room, since a routed level
 takes a few gigabytes.
 
 ## Repository
