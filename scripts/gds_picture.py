@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # Layout picture from a GDS
 #
-# Usage: $PYTHON_EXE scripts/gds_picture.py LAYOUT.gds PICTURE.png [WIDTH]
+# Usage: $PYTHON_EXE scripts/gds_picture.py LAYOUT.gds PICTURE.png [WIDTH] [TOP_METAL]
 # The layer colours come from the platform's KLayout layer properties. Only
 # the routing metals from M3 up are shown, since the wells, implants, M1
 # and the M2 rails cover the core.
@@ -13,11 +13,12 @@ import sys
 import klayout.lay as lay
 
 if len(sys.argv) < 3:
-    print("gds_picture: usage: gds_picture.py LAYOUT.gds PICTURE.png [WIDTH]")
+    print("gds_picture: usage: gds_picture.py LAYOUT.gds PICTURE.png [WIDTH] [TOP_METAL]")
     sys.exit(1)
 layout_path = sys.argv[1]
 picture_path = sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
+top_metal = int(sys.argv[4]) if len(sys.argv) > 4 else 9
 properties = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/KLayout/asap7.lyp")
 for path in (layout_path, properties):
     if not os.path.isfile(path):
@@ -33,7 +34,8 @@ shown = 0
 layer = view.begin_layers()
 while not layer.at_end():
     properties_node = layer.current()
-    properties_node.visible = bool(re.search(r"\bM[3-9] drawing$", properties_node.name))
+    metal = re.search(r"\bM(\d) drawing$", properties_node.name)
+    properties_node.visible = bool(metal) and 3 <= int(metal.group(1)) <= top_metal
     shown += properties_node.visible
     layer.next()
 if shown == 0:

@@ -18,6 +18,15 @@ left out). The four averaging macros stand at the west and east edges under
 their power straps, and the two sample-bus stages fill the bands along the
 north and south edges. Drawn by `scripts/gds_picture.py`.*
 
+![Routed top, base revision](doc/images/foe_top_base_routed.png)
+
+*The top `foe_top` (base revision) after detailed route, from its merged GDS
+of run r12, with M3 to M7 (the M8 and M9 power mesh is left out). The four
+partitions stand in a row along the north edge. The strip below them holds
+the weight macros and the top's logic, and the dense band along its top is
+the bus from the pass fan-out to the partitions. Drawn by
+`scripts/gds_picture.py` with a top metal of 7.*
+
 ## Status
 
 **Nothing is signed off.** Both levels of the base revision now have a
