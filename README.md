@@ -23,8 +23,8 @@ north and south edges. Drawn by `scripts/gds_picture.py`.*
 *The top `foe_top` (base revision) after detailed route, from its merged GDS
 of run r12, with M3 to M7 (the M8 and M9 power mesh is left out). The four
 partitions stand in a row along the north edge. The strip below them holds
-the weight macros and the top's logic, and the dense band along its top is
-the bus from the pass fan-out to the partitions. Drawn by
+the weight macros and the top's logic, and the dense band along its top
+carries the wires to the partitions' pins on their south edges. Drawn by
 `scripts/gds_picture.py` with a top metal of 7.*
 
 ## Status
