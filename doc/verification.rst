@@ -168,7 +168,8 @@ cycles. ``make scan-en-pulse`` passes only when a one-cycle pulse of
 with a bit cut to one stage and one with a bit wired straight through, and
 must fail on both.
 
-On the placed netlists (``3_place``) of the base revision the results were:
+On the routed netlists (``6_final``) of the base revision (runs r10 and r12)
+the results were the same as on the placed ones (``3_place``):
 
 .. list-table::
    :header-rows: 1
@@ -191,8 +192,10 @@ On the placed netlists (``3_place``) of the base revision the results were:
      - pass, non-inverting
 
 All 256 bits of the partition's bus and all 1,024 bits through the four
-partitions had exactly two stages. Both broken copies of the chains and both
-of the bus failed as intended. The simulation is two-state and has no
+partitions had exactly two stages. Both broken copies of the bus failed as
+intended on the routed partition. The broken copies of the chains
+(``make scan-broken``, ``make scan-bypass``) were run on the placed
+netlists only. The simulation is two-state and has no
 delays, so it shows neither unknown values nor shift hold timing, and it uses
 one random start state.
 
