@@ -37,9 +37,10 @@ below).
 
 - The partition (run r10) routed down to one M3 short against a VDD via
   stack, which the router held from iteration 22 and the routing repair did
-  not remove in its time. Sign-off's timing passes at every corner and mode,
-  and its DRC finds no violation. LVS and the routing check report the one
-  short, and seven `scan_out` ports lack a port buffer.
+  not remove in its time. Its whole run ends in `SIGNOFF OPEN`: 24 checks
+  pass, timing at every corner and mode and DRC among them, and three stay
+  open on their pending rows (routing and LVS for the one short, electrical
+  for seven `scan_out` ports without a port buffer).
 - The top (run r12) routed clean. It was built on the partition views from
   the partition's global-route database and a tree balanced with an earlier
   state of the balance step, so a clean `make signoff` rebuilds it and its
