@@ -89,3 +89,21 @@ fast corner, against 117.8 to 161.2 ps in the routed partition's view.
 A clean ``make signoff`` builds the top on the routed partition's views and
 the committed balance step instead, so its figures will differ from this
 run's.
+
+GDS merge
+---------
+
+The first whole sign-off of the top found a short in LVS::
+
+   fail shorts: 1 shorts: VDD to VSS to cfg_data[10] to cfg_data[13]
+     (the database has no metal on M4 at 330.240 168.990 um)
+
+The M4 there belonged to the via cell ``VIA_VIA45_1_2_58_58`` of the top's
+power grid. The stream-out names each via cell after its via, and the
+partition's GDS has a cell of the same name with a 120 x 96 nm M4 enclosure
+where the top's has 104 x 24 nm. The merge put both sets of shapes into one
+cell, so every copy of the top's via carried the partition's enclosure too.
+The top's GDS is now merged with a copy of the partition's GDS whose own
+cells carry the partition's name (``scripts/gds_prefix.py``, 14 cells
+renamed). The top's finish step was run again on the same routed database,
+and the whole sign-off after it passed LVS.

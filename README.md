@@ -53,7 +53,7 @@ below).
 
 The figures below come from the runs they name, which are recorded in
 `runs/`. Runs r10 and r12 ran on the flow of commit `7bb5575` (the top's GDS
-on that of commit `8b7d376`) and their sign-off on commit `d4941c1`.
+on that of commit `8b7d376`) and their sign-off runs on commit `db29068`.
 Earlier figures come from the commits that their records give.
 
 | Target (specification) | Measured | Run |
@@ -147,8 +147,10 @@ make ci
 lock,design,bench,coverage` on each level and revision, the mutants of both
 revisions, the flow of the base partition through global placement with its
 own checks, `signoff run --early` on both levels, and the four-state reset
-check, and ends with `ci: N passed, M failed`. It took 33 minutes (12 passed, 0 failed) in a
-fresh clone of commit `4866832` on this machine (15 cores).
+check, and ends with `ci: N passed, M failed`. It took 30 minutes (12
+passed, 0 failed) in a fresh clone of commit `db29068` on this machine (15
+cores), with an empty `HOME`. Later commits change records, documents and the
+picture script only.
 
 ## Building
 
