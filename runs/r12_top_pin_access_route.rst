@@ -107,3 +107,71 @@ The top's GDS is now merged with a copy of the partition's GDS whose own
 cells carry the partition's name (``scripts/gds_prefix.py``, 14 cells
 renamed). The top's finish step was run again on the same routed database,
 and the whole sign-off after it passed LVS.
+
+Sign-off
+--------
+
+The whole ``signoff run`` of ``foe_top`` (base, both modes, slow, typical
+and fast, with the routed partition's views and GDS) ended in ``SIGNOFF
+FAIL`` after 77 minutes, most of them in DRC: 24 checks passed, among them
+LVS, routing, IR drop (0.917%), crossings, equivalence, gate-level
+simulation and mutants. The misses, each listed in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - Hold, SS / TT / FF
+     - -2.8 / -1.2 / -4.0 ps, on the scan input of
+       ``u_weight_table/g_stage[3].part_q[23]`` (two endpoints at FF)
+   * - Setup, SS
+     - +5.7 ps (met)
+   * - Slew
+     - 28 pins over 320 ps at SS (worst ``u_pass_fanout/_568_/Y``, 405 ps),
+       13 at FF (worst 327 ps)
+   * - Capacitance
+     - ``u_pass_fanout/_568_/Y``, 93.7 fF against 92.2 fF
+   * - Port buffers
+     - ``scan_out[35]`` and ``scan_out[39]`` meet their chain's last flop
+   * - Macro views
+     - the partition's LEF differs from the one the top was built with
+   * - DRC
+     - 748 markers of M4.W.3 on the 137 of 684 windows drawn, all inside the
+       partitions, 96 nm tall
+   * - Levels
+     - the top merges a renamed copy of the partition's GDS, which no run of
+       the partition judged
+
+Flat timing (``make flat-timing``, both levels' netlists and SPEF in one
+session a corner and mode) reads worse than the views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup WNS
+     - Hold WNS
+   * - slow, func
+     - -66.4 ps (1 endpoint)
+     - -16.0 ps (30 endpoints)
+   * - typical, func
+     - +112.0 ps
+     - -2.6 ps (4 endpoints)
+   * - fast, func
+     - +180.5 ps
+     - -4.0 ps (13 endpoints)
+
+The setup miss runs from ``u_part_bus/part_addr[0]`` into
+``u_part3/u_regs/addr_q[0]``. One BUFx5 (``place5592``) drives ``addr[0]`` of
+three partitions, and its wire to ``u_part3`` adds 291 ps with an 871 ps
+slew at the partition's first buffer. The hold misses at the slow corner are
+``tap_data`` inputs into ``u_tap_input``. The scan shift simulation through
+all 40 chains, the sample bus's two stages on all 1,024 bits, and the clock
+report at every corner and mode passed on the routed netlist.
+
+What was not run
+----------------
+
+No ECO was run on the routed top, and the top was not built on the routed
+partition's views.

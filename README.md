@@ -44,12 +44,16 @@ below).
 - The top (run r12) routed clean. It was built on the partition views from
   the partition's global-route database and a tree balanced with an earlier
   state of the balance step, so a clean `make signoff` rebuilds it and its
-  figures will change. Sign-off reads it with the routed partition's views
-  and finds hold misses of a few ps on one or two endpoints, 28 pins over the
+  figures will change. Its whole run ends in `SIGNOFF FAIL` with 24 checks
+  passed, LVS and routing among them. With the routed partition's views it
+  finds hold misses of a few ps on one or two endpoints, 28 pins over the
   320 ps slew limit, two unbuffered `scan_out` ports and the LEF difference
-  between the two sets of views. Flat timing across both levels misses setup
-  by 66.4 ps on one path into `u_part3` and hold by up to 16.0 ps on the
-  `tap_data` inputs.
+  between the two sets of views. DRC finds 748 M4 shapes of four times M4's
+  minimum width inside the partitions, which the partition's own run did not
+  draw, and the levels check fails because the top merges a renamed copy of
+  the partition's GDS. Each is listed in `signoff/pending`. Flat timing
+  across both levels misses setup by 66.4 ps on one path into `u_part3` and
+  hold by up to 16.0 ps on the `tap_data` inputs.
 
 The figures below come from the runs they name, which are recorded in
 `runs/`. Runs r10 and r12 ran on the flow of commit `7bb5575` (the top's GDS
@@ -64,7 +68,7 @@ Earlier figures come from the commits that their records give.
 | About 22,000 cells a partition, 14,000 in the top (four lanes) | partition 20,864 cells at trial synthesis and 31,286 routed with 5,586 buffers and 2,897 scan flops, 42% over the estimate with `LANES` = 4; top 19,397 cells at synthesis (sign-off's `size` check passes) | r05, r10 |
 | Partition utilization 51% base, 55% final, on one outline (final database) | base 56.50% routed in 88.78 x 94.77 um; final 55.14% after placement, not measured after its tree, since it did not legalize there | r08, r10 |
 | SLVT at most 35% of cells | partition 23.3% routed; top 10.6% after placement | r05, r10 |
-| Static IR drop: 0.75% in a partition, 2.25% in the top | partition 0.384% (sign-off, routed); top 1.94% (VDD) and 1.31% (VSS) after placement, with the flow's own analysis | r07, r10 |
+| Static IR drop: 0.75% in a partition, 2.25% in the top | partition 0.384% and top 0.917% (sign-off, routed, the top fed at its bump points) | r10, r12 |
 | Sample bus through exactly two register stages | all 256 partition bits through `u_smp_stage1` and `u_smp_stage2` in the routed netlist, and all 1,024 top bits (`make sample-stages`, `make sample-stages-top`) | r10, r12 |
 | Scan: every flop on one of 8 chains a level | partition 8 chains of 362 or 363 flops, top 8 own chains of 579 or 580, shifted through in simulation of the routed netlists | r10, r12 |
 | Outline about 2.2:1, channels at most 12 um | 377.78 x 171.85 um (2.20), 6 um channels | r07 |
@@ -104,6 +108,12 @@ each end of the row. This pass was built on the smaller outline (partition
 - `scan_out` has no port buffer on 7 of the partition's 8 chains and on 2 of
   the top's, because the chains are stitched after the flow buffers the
   ports.
+- DRC of the top finds 748 markers of M4.W.3 (an M4 width that is an even
+  multiple of its minimum) inside the four partitions, 96 nm tall like the M4
+  enclosure of the partition's `VIA45_1_2_58_58`. The partition's own run
+  drew 36 of its 90 windows and met none, so its DRC pass does not cover them.
+- The partition must be streamed with its own cells' names prefixed, so that
+  its own run and the top read one GDS (sign-off's levels check).
 - The top must be built again on the routed partition's views and the
   committed tree balance (run r11). Run r12's top was balanced to the views
   from the partition's global route, and sign-off reads the routed
