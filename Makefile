@@ -47,7 +47,8 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(DESIGN_$(1))/config.mk \
   WORK_HOME=$(BUILD) FLOW_VARIANT=$(REV) NUM_CORES=$(CORES_$(1)) \
   VERILOG_FILES="$(RTL_$(1))" SDC_FILE=$(SDC_$(1)) \
-  DONT_USE_CELLS="$(DONT_USE)" PART_RESULTS=$(RESULTS_part) CONSTRAINTS_SDC=$(SDC_$(1))
+  DONT_USE_CELLS="$(DONT_USE)" PART_RESULTS=$(RESULTS_part) CONSTRAINTS_SDC=$(SDC_$(1)) \
+  ROUTE_ECO=$(ROUTE_ECO_$(1))
 
 FORCE:
 
@@ -57,7 +58,7 @@ space := $(subst ,, )
 # replaced whole, so that a second run of make never reads it half written.
 ALL_VARIABLES = $(SYNTH_VARIABLES) $(FLOORPLAN_VARIABLES) $(MACRO_VARIABLES) $(TAP_VARIABLES) \
   $(PDN_VARIABLES) $(PLACE_VARIABLES) $(TIMING_VARIABLES) $(CTS_VARIABLES) $(ROUTE_VARIABLES) \
-  $(DETAIL_ROUTE_VARIABLES) $(FINISH_VARIABLES)
+  $(DETAIL_ROUTE_VARIABLES) $(FINISH_VARIABLES) $(REPAIR_VARIABLES_part) $(REPAIR_VARIABLES_top)
 $(foreach level,$(LEVELS),$(eval $(STAMPS_$(level))/variables.txt: FORCE ; \
   @mkdir -p $$(@D) && $$(call orfs,$(level)) $$(addprefix print-,$$(sort $$(ALL_VARIABLES))) > $$@.$$$$$$$$ \
   && mv $$@.$$$$$$$$ $$@))
@@ -92,7 +93,7 @@ endef
 
 TIMING_VARIABLES := CORNERS SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_ONLY_MACROS
 # Slew and capacitance margins of the top's repair
-REPAIR_VARIABLES_part :=
+REPAIR_VARIABLES_part := SLEW_MARGIN CAP_MARGIN
 REPAIR_VARIABLES_top := SLEW_MARGIN CAP_MARGIN
 TIMING_part := $(SCRIPTS)/timing_setup.tcl
 TIMING_top := $(SCRIPTS)/timing_setup.tcl $(SCRIPTS)/timing_setup_top.tcl $(RESULTS_part)/foe_part_slow.lib $(RESULTS_part)/foe_part_fast.lib
@@ -156,13 +157,15 @@ $(foreach level,$(LEVELS),$(eval $(call step,$(level),2_2_floorplan_macro.odb, \
 TAP_VARIABLES := MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAP_ROW_MIN_WIDTH TAP_CELL_NAME SAMPLE_BAND_HEIGHT
 TAP_SCRIPTS_part := tapcell.tcl floorplan_part.tcl
 TAP_SCRIPTS_top := tapcell.tcl
+# The steps from here to placement also follow the constraints, which ORFS
+# carries on from the floorplan's SDC
 $(foreach level,$(LEVELS),$(eval $(call step,$(level),2_3_floorplan_tapcell.odb, \
-  $(RESULTS_$(level))/2_2_floorplan_macro.odb $(addprefix $(SCRIPTS)/,$(TAP_SCRIPTS_$(level))), \
+  $(RESULTS_$(level))/2_2_floorplan_macro.odb $(RESULTS_$(level))/2_1_floorplan.sdc $(addprefix $(SCRIPTS)/,$(TAP_SCRIPTS_$(level))), \
   $(TAP_VARIABLES),do-2_3_floorplan_tapcell)))
 
 PDN_VARIABLES := MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y POST_PDN_TCL
 $(foreach level,$(LEVELS),$(eval $(call step,$(level),2_floorplan.odb, \
-  $(RESULTS_$(level))/2_3_floorplan_tapcell.odb $(SCRIPTS)/pdn_$(level).tcl $(SCRIPTS)/pdn_vias.tcl, \
+  $(RESULTS_$(level))/2_3_floorplan_tapcell.odb $(RESULTS_$(level))/2_1_floorplan.sdc $(SCRIPTS)/pdn_$(level).tcl $(SCRIPTS)/pdn_vias.tcl, \
   $(PDN_VARIABLES),do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)))
 
 # ==============================================================================
@@ -223,10 +226,12 @@ FINISH_SCRIPTS_top := $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/route_eco.tcl $(SCR
 PYTHON_EXE ?= python3
 GDS_AFTER_part = $(PYTHON_EXE) scripts/gds_prefix.py $(RESULTS_part)/6_final.gds $(RESULTS_part)/6_final.gds
 GDS_AFTER_top =
-# make ROUTE_ECO=1 runs the post-route ECO ahead of the routing repair
-ROUTE_ECO ?= 0
-export ROUTE_ECO
-route_eco = $(if $(filter 1,$(ROUTE_ECO)),flock $(STAMPS_$(1))/lock $(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES_$(1)) run \
+# The post-route ECO runs ahead of the routing repair at the top, whose
+# sign-off found hold and slew misses on the routed database that the flow's
+# estimate did not show (run r14)
+ROUTE_ECO_part ?= 0
+ROUTE_ECO_top ?= 1
+route_eco = $(if $(filter 1,$(ROUTE_ECO_$(1))),flock $(STAMPS_$(1))/lock $(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES_$(1)) run \
   RUN_SCRIPT=$(SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=5_eco &&)
 route_repair = $(route_eco) flock $(STAMPS_$(1))/lock $(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES_$(1)) run \
   RUN_SCRIPT=$(SCRIPTS)/route_repair.tcl RUN_LOG_NAME_STEM=6_1_repair

@@ -94,11 +94,13 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 set_multicycle_path -setup 2 -from [get_ports scan_en]
 set_multicycle_path -hold 1 -from [get_ports scan_en]
 
-# Hold margin for flat timing at the top
-# The registers that drive tap_data at the top are clocked on the top's own branches, and flat timing
-# derates those early and the partition's tree late, which its timing views leave out. Flat timing of the
-# base top (run r12) missed hold by up to 16 ps at the slow corner on 30 tap_data pins and on no other
-# pin, so the flow repairs hold there as if the data could change 20 ps before the registers' mean clock
-# arrival. On every registered input, that margin cost about 2,500 hold buffers and 15 ps of setup on
-# the final revision's input paths. The sign-off constraints keep the port budget's minimum of 0.
-set_input_delay {*}$outside -min -20 [get_ports {tap_data[*]}]
+# Hold margin for flat timing
+# The partition's timing views carry no OCV: write_timing_model leaves the derates out, so a view's hold
+# check lacks the 5% late derate on the partition's own clock tree and the 5% early derate on its input
+# paths. In run r14, flat timing read the three worst tap and pass inputs of u_part1 9.0 to 10.8 ps worse
+# than the top's sign-off on the routed views, about 5% of the fast view's 193 ps of insertion and of the
+# input path. The flow repairs every input from outside as if its data could change 10 ps before the
+# registers' mean clock arrival. The clock and scan_en (two-cycle, hold at the launch edge) are left out.
+# The sign-off constraints keep the port budget's minimum of 0.
+set_input_delay {*}$outside -min -10 [get_ports {rst_n tap_* pass_* cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] \
+  smp_in[*] scan_in[*]}]

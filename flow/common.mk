@@ -66,14 +66,19 @@ export SCAN_CHAINS = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 12
+# Free the kit's delay cells for the hold repair after the tree, where one
+# cell then mends most endpoints. In the partition, strings of up to nine
+# BUFx2 on each tap_data input crowded the strip beside sample stage 2
+# where the router's last markers stayed (run r14).
+export HOLD_DELAY_CELLS = */HB*xp67_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 0
 
 # Finish
 # The post-route ECO (route_eco.tcl: extraction, repair of slew, capacitance,
 # hold and setup, incremental placement and route) runs ahead of the routing
-# repair when ROUTE_ECO is 1. Its router pass goes over the whole block again
-# (about 50 minutes at the top on 4 threads), so it is off until a level
-# needs it.
+# repair when ROUTE_ECO is 1, which the Makefile sets for each level. Its
+# router pass goes over the whole block again (about 50 minutes at the top
+# on 4 threads).
 export ROUTE_ECO ?= 0
 # The fake macros ship no layout
 export GDS_ALLOW_EMPTY = (fake.*|DFFHQN[VH][24].*)

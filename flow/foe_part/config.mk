@@ -36,6 +36,12 @@ export IR_BUMP_PITCH =
 export IR_BUMP_PAD =
 export IR_LIMIT_PCT = 0.75
 
+# Repair
+# Sign-off found 11 pins at 323.8 ps against the 320 ps slew limit after the
+# flow's repair (run r14), which aims at the limits less these margins
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
 # Routing
 # The router left one M5 tile over capacity at the platform's 25% adjustment,
 # with M6 at 4% use, and asked for 23%.

@@ -68,10 +68,6 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_macros_post.tcl
 # less well from the fast corner to the slow one.
 export CTS_BALANCE_CELL = BUFx4_ASAP7_75t_L
 
-# Free the kit's delay cells for the hold repair after the tree, where one
-# cell then mends most endpoints
-export HOLD_DELAY_CELLS = */HB*xp67_ASAP7_75t_L
-
 # Routing
 # As in the partition, the router stops after 30 iterations and the routing
 # repair in the finish step takes what is left

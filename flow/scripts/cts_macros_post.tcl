@@ -35,17 +35,4 @@ if {[env_var_exists_and_non_empty CTS_BALANCE_CELL]} {
   source $::env(FLOW_SCRIPTS)/cts_balance.tcl
 }
 
-# Free the kit's delay cells for this repair only. The platform's *xp*
-# pattern bars them, and later steps read the list again.
-set held_delay_cells {}
-if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
-  set held_delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-  unset_dont_use $held_delay_cells
-  puts "post cts: [llength $held_delay_cells] delay cells free for hold repair"
-}
-
 source $::env(FLOW_SCRIPTS)/post_cts.tcl
-
-if {[llength $held_delay_cells]} {
-  set_dont_use $held_delay_cells
-}

@@ -452,7 +452,8 @@ extract $results/5_eco.odb after
 set after [figures after]
 lap "extraction after"
 
-# Stop on anything left, with its paths
+# Report anything left, with its paths. The database goes on to the finish
+# step, so that sign-off judges what the ECO reached.
 set found [violations $after]
 if {[llength $found]} {
   foreach scene $scenes {
@@ -460,8 +461,6 @@ if {[llength $found]} {
     report_checks -path_delay min -scenes $scene -slack_max 0 -group_path_count 20 -format end
   }
   puts [dict get $after text]
-  file rename -force $results/5_eco.odb $results/5_eco-failed.odb
-  file delete $results/5_eco.sdc
-  utl::error FLW 985 "route eco: still violating after the ECO: [join $found {, }]"
+  utl::warn FLW 985 "route eco: still violating after the ECO: [join $found {, }]"
 }
 puts "route eco: done in [expr {[clock seconds] - $stage_start}] s"

@@ -166,7 +166,7 @@ runs shared the machine. Later commits change records, documents and
 | `make flat-timing` | both levels' netlists and SPEF in one timer session, each corner and mode |
 | `make compare-revisions` | the two revisions' outlines, pins, macros and grid compared |
 | `make signoff` | both revisions of every level from a clean checkout to GDS (the revisions side by side), `signoff run` on each, and the project's own checks with the revision comparison on the routed databases (outside CI, some hours) |
-| `make final-part REV=base ROUTE_ECO=1` | the finish step with the post-route ECO ahead of it |
+| `make final-top REV=base ROUTE_ECO_top=0` | the top's finish step without the post-route ECO, which runs by default at the top (`ROUTE_ECO_part=1` adds it to the partition's) |
 
 The partition's flow runs on 4 threads and the top's on 8, and the detailed
 router of each level on 8, pinned in the Makefile so that a run repeats
