@@ -58,10 +58,12 @@ Design review.
        and ``RUN`` changed inside a period, ``AVG`` written 0 to 15.
      - 5, 14, 18, A, B
    * - ``reset``
-     - 23,100
+     - 62,700
      - A 4-cycle reset after registers were moved from their reset values,
        the first beat and packet after it, resets during an estimate and at
-       offsets 0 to 9 through a read handshake, the sample bus throughout.
+       offsets 0 to 9 through a read handshake, resets with the last beat of
+       pass 0 in each pass stage while the tap runs, each followed at once by
+       reads of every partial sum, the sample bus throughout.
      - 1, 16, 19
    * - ``restart``
      - 31,300
@@ -93,7 +95,7 @@ Design review.
        the search to both ends of the interval.
      -
 
-All twelve runs pass on both revisions. The twelve runs take about 4 s of
+All twelve runs pass on both revisions. The twelve runs take about 10 s of
 simulation together. The whole testbench also passed on a copy of the RTL
 built with two lanes (pass 268 cycles, estimate 3,318), and from random start
 states (Verilator ``--x-initial unique``, two seeds).
@@ -121,29 +123,59 @@ unknown while its valid is high. It fails as intended with the reset left out
 Mutants and coverage
 --------------------
 
-Sign-off draws mutants from the RTL and runs the testbench on each. On the
-final revision 2 of 2 items passed, with two survivors. Neither changes any
-value at the ports.
+Sign-off draws mutants from the RTL and runs the testbench on each, from a
+random start state. The last draws (``signoff run signoff/foe_top.toml -D
+variant=final --only mutants -j 3``, and the same for ``base``) gave:
 
-* Bit 11 of the zero that replaces a masked sum in the last spectrum's OR.
-  The OR only sets the normalizing shift, which is ``max(0, m - 15)``. A bit
-  11 can become the highest bit only when every unmasked sum is below
-  2^11, and the shift is then 0 with or without it.
-* The read enable of an averaging macro stuck at 1. The extra reads change
-  only the macro's output register, which nothing samples outside the cycles
-  in which a real read was issued.
+.. list-table::
+   :header-rows: 1
 
-On the base revision, with the RTL that gives every partition its own copy
-of the buses' last register stage, 29 of 30 mutants over all modules and 20
-of 20 in control logic were caught. Until the ``offsets`` run had its
-``k`` = 9 period, a mutant that clears bit 28 of a bank's sum on read-back
-survived, because no run let a sum reach 2^28 (a bin adds at most 2^20 a
-spectrum, and every other run used ``k`` of 5 or less). The one survivor is
-the partition's reset stage stuck at 1. A partition that is never
-reset starts from the simulator's zero state and rewrites all of its state at
-each spectrum and pass, and no run has shown a difference at the ports. A run
-that resets the block while a partition's ``acc_msb_valid`` or ``psum_valid``
-is in flight would be the place to look, and none has been found to catch it.
+   * - Revision
+     - All modules
+     - Control logic
+     - Survivor
+   * - final
+     - 29 of 30 caught, 2 more proved equivalent
+     - 20 of 20 caught, 1 set aside
+     - ``u_part1.u_avg.read_enable`` without its reset
+   * - base
+     - 29 of 30 caught, 2 more proved equivalent
+     - 20 of 20 caught, 1 set aside
+     - ``u_part1.u_avg.read_enable`` without its reset
+
+Both draws contain the partition's reset stage stuck at 1 on its pass
+pipeline (``u_part3.pass_valid_stage`` never reset), and both catch it.
+Without its reset the pipeline keeps shifting through the four reset edges.
+A last pass beat that is in the pin register or in stages 1 to 4 when the
+partition's reset first acts therefore still reaches stage 8 after the reset
+and writes ``psum_data``, so ``PSUM_LO`` reads nonzero where the Interface
+specification gives 0 after reset. The ``reset`` run resets with the last
+beat of pass 0 in each stage from -4 (still in the top's fanout) to 10 (past
+the psum register) and reads every partial sum at once. On a copy of the RTL
+with this mutant applied by hand, stages 0 to 4 fail on both revisions, the
+first with::
+
+  BENCH ERROR [reset] cycle 28447: read of partition 3 PSUM_LO returns f72d8d78, model 00000000 or a pass due since
+
+The ``reset`` run also passes on a copy of the final revision built with two
+lanes, and fails there at the same stages with the mutant. In the final draw
+the ``reset`` run caught the mutant. In the base draw the ``mask`` run caught
+it first, from the random start state of the pipeline.
+
+The survivor cannot change any port. Without its reset, ``read_enable`` is
+loaded at the partition's first reset edge from ``tap_valid`` and
+``pass_valid`` as they stood before the reset, so the banks read once more at
+the second edge. Both valids are cleared at the first edge, so the enable is 0
+from the second edge on, as in the design. The extra read changes only the
+macros' output registers, and every later use of them follows a read of its
+own. A tap beat of the second or a later spectrum reads its sum before it adds
+to it, a beat of the first spectrum adds to 0 in place of the read data, and
+every pass beat reads its own sums before the lanes take them. The write
+enable is cleared at the first reset edge too, so the extra read never meets a
+write to the same word and never returns an unknown value. On a copy of the
+final revision with this mutant, a trace of every output matched the design in
+every cycle of all twelve runs, with the extra read taken at 16 resets of the
+``reset`` run and at one of the ``restart`` run.
 
 Coverage over all runs is 100% of lines and 98.8% of branches on both
 revisions, and CI measures it on every change from RTL freeze on. The branches not reached are the saturation of the 16-bit
@@ -220,3 +252,8 @@ These are listed so that nobody reads them as covered.
 * The testbench keeps held-kind writes at least 24 cycles away from the first
   beat of a last spectrum, where the specification does not say which
   estimate such a write reaches.
+* The resets of the ``reset`` run that land in a pass are placed from the
+  design's pass timing, which the ports do not show. The last beat of pass 0
+  reaches the partitions' pin registers 16 + 512 / ``LANES`` cycles after the
+  period's last beat. If that timing moves, the sweep must move with it, or
+  the pass pipeline's reset goes untested again.

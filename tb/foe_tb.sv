@@ -834,9 +834,10 @@ module foe_tb;
     read_all_registers();
   endtask
 
-  // rst_n alone, in traffic, in a handshake, and with a restart
+  // rst_n alone, in traffic, in a handshake, across a pass end, and with a restart
   task automatic test_reset();
     int tag;
+    int pass_beats;
     prologue("sine");
 
     // Leave every register away from its reset value, then let the gates close
@@ -912,6 +913,45 @@ module foe_tb;
                "reply delivered" : "reply lost");
     end
 
+    // Reset with the last beat of pass 0 in each pass stage, from the top's
+    // fanout to the partitions' psum register, while the tap runs. That beat
+    // reaches the partitions' pin registers 16 + 512 / lanes cycles after the
+    // period's last beat, and offset is the stage holding it when the
+    // partitions' reset first acts (0 is the pin register). Signal in every
+    // partition keeps each partial sum nonzero, and each must then read 0.
+    stim.clear_plan();
+    stim.plan_noise = 2;
+    stim.add_bump(-45.3, 250.0);
+    stim.add_bump(-40.2, 300.0);
+    stim.add_bump(-35.6, 200.0);
+    pass_beats = 512 / lanes;
+    set_run(1'b1);
+    for (int offset = -4; offset <= 10; offset++) begin
+      stim.push_spectra(1 << k_min);
+      stim.push_spectra(2);
+      while (chk.pending_count() == 0) tick();
+      // rst_n falls at the next edge and acts in the partitions three edges later
+      tick(16 + pass_beats + offset - 3);
+      reset_pulse(4);
+      for (int p = 1; p <= 4; p++) begin
+        void'(stim.read_reg_fixed(p, {3'b000, PREG_PSUM_LO}));
+        void'(stim.read_reg_fixed(p, {3'b000, PREG_PSUM_HI}));
+      end
+      tick(4);
+      chk.plan_check(chk.last_accept_cycle == release_cycle + 3, $sformatf("first read taken %0d cycles after release",
+                     chk.last_accept_cycle - release_cycle));
+      settle();
+      close_period();
+      chk.plan_check(chk.updates_seen == 2, $sformatf("estimate survived a reset at pass stage %0d", offset));
+      chk.note($sformatf("reset with the last beat of pass 0 at pass stage %0d, partial sums read", offset));
+      set_run(1'b1);
+    end
+
+    // One whole estimate after the sweep, with every partial sum compared
+    stim.push_spectra(1 << k_min);
+    wait_quiet();
+    check_partial_sums(1'b1);
+
     // A restart taken as rst_n falls, with a long reset
     stim.restart();
     tick(1);
@@ -921,7 +961,7 @@ module foe_tb;
     set_run(1'b1);
     stim.push_spectra(2 << k_min);
     wait_quiet();
-    chk.plan_check(chk.updates_seen == 4, $sformatf("%0d updates", chk.updates_seen));
+    chk.plan_check(chk.updates_seen == 5, $sformatf("%0d updates", chk.updates_seen));
   endtask
 
   // The soft restart alone, in traffic and next to rst_n
