@@ -2,18 +2,18 @@ name,figure,value
 foe_part-base,bench_estimate_cycles,1796
 foe_part-base,bench_lanes,4
 foe_part-base,bench_pass_cycles,141
-foe_part-base,cell_area_um2,4026.57
+foe_part-base,cell_area_um2,3905.49
 foe_part-base,core_area_um2,8986.73
 foe_part-base,die_area_um2,9192.78
 foe_part-base,excepted_endpoints,0
 foe_part-base,exceptions,2
-foe_part-base,hold_slack_ns,0.005159
+foe_part-base,hold_slack_ns,0.005879
 foe_part-base,period_ns,0.888
-foe_part-base,power_mw,63.3599
-foe_part-base,setup_slack_ns,-0.04925
+foe_part-base,power_mw,62.4471
+foe_part-base,setup_slack_ns,-0.068989
 foe_part-base,synth_cells,26720
 foe_part-base,timed_endpoints,12914
-foe_part-base,wire_length_um,167967
+foe_part-base,wire_length_um,157803
 foe_top-base,bench_estimate_cycles,1796
 foe_top-base,bench_lanes,4
 foe_top-base,bench_pass_cycles,141
