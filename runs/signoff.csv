@@ -14,6 +14,21 @@ foe_part-base,setup_slack_ns,-0.068989
 foe_part-base,synth_cells,26720
 foe_part-base,timed_endpoints,12914
 foe_part-base,wire_length_um,157803
+foe_part-final,bench_estimate_cycles,1796
+foe_part-final,bench_lanes,4
+foe_part-final,bench_pass_cycles,141
+foe_part-final,cell_area_um2,4264.39
+foe_part-final,core_area_um2,8986.73
+foe_part-final,die_area_um2,9192.78
+foe_part-final,excepted_endpoints,0
+foe_part-final,exceptions,2
+foe_part-final,hold_slack_ns,0.003478
+foe_part-final,period_ns,0.888
+foe_part-final,power_mw,63.1072
+foe_part-final,setup_slack_ns,0.044881
+foe_part-final,synth_cells,28319
+foe_part-final,timed_endpoints,15122
+foe_part-final,wire_length_um,167170
 foe_top-base,bench_estimate_cycles,1796
 foe_top-base,bench_lanes,4
 foe_top-base,bench_pass_cycles,141

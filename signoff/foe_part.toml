@@ -1,4 +1,4 @@
-include = "signoff/foe_part.limits.toml"
+include = ["signoff/foe_part.limits.toml", "signoff/foe_part.$variant.toml"]
 name = "foe_part-$variant"
 design = "designs/foe_part_$variant.json"
 
@@ -27,13 +27,6 @@ model = ["sim/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
-
-# The base revision has no writable register in the partition, so its write
-# data is read only by the final revision's bin-exclusion mask
-[[allow]]
-what = "unread_input"
-names = ["cfg_wdata"]
-reason = "cfg_wdata loads only the final revision's bin-exclusion mask; the base revision's partition registers are read-only"
 
 # Scan
 [[inserted]]
