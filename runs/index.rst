@@ -200,3 +200,13 @@ where the stage has no global or detailed route.
      - top 0 in 5 iterations; partition base 42 at iteration 21
      - 4,053 um2 (top's own cells)
      - ``r14_frozen_outline_route.rst``
+   * - r15
+     - partition, base and final; top, base and final
+     - sign-off of all four; final partition SIGNOFF PASS
+     - partition final +44.9 ps, base -69.0 ps; top final +4.5 ps (sign-off)
+     -
+     - partition final +3.5 ps, base +5.9 ps; top final -28.5 ps at SS
+     - 0
+     - 0 on all four (partition base at iteration 7, final 6; tops 6 and 4)
+     - 3,939 and 4,298 um2 (partition cells)
+     - ``r15_partition_hold_route.rst``

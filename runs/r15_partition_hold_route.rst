@@ -247,3 +247,121 @@ routing. The ECO stays off for the partition.
 
 Sample stage 2 is still clocked late against the port registers' mean, by
 46.9 ps against 44.4 ps (50.1 ps in run r14), on 92 port registers.
+
+Final partition sign-off
+------------------------
+
+The first whole run of the final partition failed only on items that did not
+belong to it: the ``[[allow]]`` for an unread ``cfg_wdata``, which only the
+base revision has, and the base partition's pending rows for setup and port
+skew. The allowance moved to ``signoff/foe_part.base.toml`` (included by
+``$variant``) and the rows were narrowed to ``foe_part-base``. The second
+run (``-j 4 --record``, 30 minutes) ends in::
+
+   SIGNOFF PASS foe_part-final: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +44.9 ps, hold +3.5 ps, port skew 23.1 ps and IR drop 0.381%.
+
+Tops
+----
+
+Both tops were built again from their trees on the routed partitions' views
+(``make grt-top``, then ``make final-top``). The tree balance read the fast
+view's insertion of 103.6 to 191.0 ps. From ``make report-top
+STAGE=5_1_grt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, run r14
+     - Base
+     - Final
+   * - Hold buffers after the tree, after global route
+     - 3,424 and 400
+     - 2,783 and 376
+     - 2,877 and 386
+   * - Setup WNS at SS, func (flow)
+     - +30.9 ps (routed)
+     - +13.7 ps
+     - +5.8 ps
+   * - Hold WNS at FF, func (flow)
+     - +9.3 ps (routed)
+     - +11.6 ps
+     - +9.6 ps
+   * - Global-route overflow
+     - 0
+     - 0
+     - 0
+
+Both routed clean, in 1 h 19 min and 1 h 18 min with both on the machine::
+
+   base    9275  1118  754  10  2  2  0
+   final   9660  1146  665  19  0
+
+The post-route ECO ran on the base top (``route_eco.tcl``, 8 threads). By its
+own extraction before and after::
+
+   route eco: before: setup slow +16.65 ps, setup fast +188.02 ps, hold slow -2.54 ps, hold fast -5.34 ps, 2 max slew and 0 max capacitance violators
+   route eco: 130 cells added, 8 resized, 0 removed
+   route eco: after: setup slow +16.66 ps, setup fast +187.99 ps, hold slow +11.01 ps, hold fast +2.89 ps, 0 max slew and 0 max capacitance violators
+   route eco: done in 4673 s
+
+Its router pass took 74 minutes, of which 12 were spent held while the final
+top's route finished, since two top routers (about 20 GB each) and the ECO's
+would not fit in memory together. For the same reason the final top was
+finished without the ECO (``ROUTE_ECO_top=0``).
+
+The final top's sign-off (``-j 6 --record``) ends in ``SIGNOFF FAIL`` with 25
+checks passed (setup +4.5 ps, IR drop 1.217%). Its misses::
+
+   fail hold/func/SS: -0.028536 ns (at least 0), u_weight_table/pair_q[117]$_DFF_P_/QN to u_loop_filter/integral_q[17]$_SDFFE_PP0P_/SI; 6 of 12417 endpoints miss
+   fail slew/func/TT: 74.922 ps (at most 60), u_weight_table/pair_q[271]$_DFF_P_/CLK; 3 of 4829 pins over
+
+The hold path has no cell between the two flops. The capture flop's clock
+comes through the loop filter's gated branch at 633.8 ps against 503.8 ps at
+the launch at SS, and FF meets hold, so the skew grows from the fast corner,
+by which the tree's balance step lines branches up, to the slow one. The
+slew is on ``clknet_leaf_152_clk_regs``, whose buffer stands at x = 70 um and
+whose 11 registers at x = 186 um, a 177.5 um leaf net along the south edge.
+The ECO does not touch clock nets, so this needs a change to the tree. The
+levels item failed because the partition's own run was being repeated while
+the top's ran; with the partition's pass it no longer stands open.
+
+Project checks on the routed tops
+---------------------------------
+
+``make scan-top`` shifts through all 40 chains of both routed tops (the
+partitions' 32 and the top's 8), and ``make sample-stages-top`` finds
+exactly two register stages on all 1,024 bits of both.
+
+Flat timing (``make flat-timing``, both netlists and their SPEF in one timer
+session for each corner and mode) passes on the base revision at every
+corner and mode, and fails on the final revision, which ran without the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Setup SS
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - base, run r14
+     - -4.2 ps
+     - +3.6 ps
+     - -3.7 ps
+     - -14.1 ps
+   * - base
+     - +0.3 ps
+     - +18.0 ps
+     - +8.3 ps
+     - +2.9 ps
+   * - final (no ECO)
+     - -0.6 ps
+     - -28.5 ps
+     - -18.5 ps
+     - -15.1 ps
+
+The final revision's worst hold path is the one that its sign-off reports.
+The shift mode gives the same hold figures as the functional mode on both.
