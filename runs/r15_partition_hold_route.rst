@@ -365,3 +365,14 @@ corner and mode, and fails on the final revision, which ran without the ECO:
 
 The final revision's worst hold path is the one that its sign-off reports.
 The shift mode gives the same hold figures as the functional mode on both.
+
+Base top sign-off
+-----------------
+
+``signoff run signoff/foe_top.toml -D variant=base -j 10 --record`` (37
+minutes, on the database after the ECO) ends in ``SIGNOFF FAIL`` with 27
+checks passed: setup +10.8 ps, hold +2.9 ps, slew, clock slew and port skew
+(24.5 ps) at every corner and mode, LVS, routing, DRC, IR drop 1.903%,
+equivalence, gate-level simulation and mutants. The one failed check is the
+pending row for slew, under which nothing failed, and which is removed. The
+levels check stays open, since the base partition's own run fails.
