@@ -218,18 +218,20 @@ $(foreach level,$(LEVELS),$(eval $(call step,$(level),5_route.odb, \
 # The routing repair takes the place of the platform's metal fill, which
 # ASAP7 does not use, and writes 6_1_fill.odb
 FINISH_VARIABLES := PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY ADDITIONAL_GDS ROUTE_REPAIR_ROUNDS FILL_CELLS ROUTE_ECO
-FINISH_SCRIPTS_part := $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/route_eco.tcl $(SCRIPTS)/pre_grt.tcl $(SCRIPTS)/final_rc.tcl scripts/gds_prefix.py
-FINISH_SCRIPTS_top := $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/route_eco.tcl $(SCRIPTS)/pre_grt.tcl $(SCRIPTS)/final_rc.tcl $(RESULTS_part)/6_final.gds
+FINISH_SCRIPTS_part := $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/route_eco.tcl $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/pre_grt.tcl $(SCRIPTS)/final_rc.tcl scripts/gds_prefix.py
+FINISH_SCRIPTS_top := $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/route_eco.tcl $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/pre_grt.tcl $(SCRIPTS)/final_rc.tcl $(RESULTS_part)/6_final.gds
 # The partition's GDS carries its own cells under its name, so that its via
 # cells cannot merge with the top's vias of the same name. Its own sign-off
 # judges that file, and the top merges it.
 PYTHON_EXE ?= python3
 GDS_AFTER_part = $(PYTHON_EXE) scripts/gds_prefix.py $(RESULTS_part)/6_final.gds $(RESULTS_part)/6_final.gds
 GDS_AFTER_top =
-# The post-route ECO runs ahead of the routing repair at the top, whose
-# sign-off found hold and slew misses on the routed database that the flow's
-# estimate did not show (run r14)
-ROUTE_ECO_part ?= 0
+# The post-route ECO runs ahead of the routing repair. Sign-off found hold
+# and slew misses on the routed top that the flow's estimate did not show
+# (run r14), and setup misses on the routed partition's tap_data inputs, a
+# clock branch routed round a detour and a leaf stretched across the strip
+# (run r15).
+ROUTE_ECO_part ?= 1
 ROUTE_ECO_top ?= 1
 route_eco = $(if $(filter 1,$(ROUTE_ECO_$(1))),flock $(STAMPS_$(1))/lock $(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES_$(1)) run \
   RUN_SCRIPT=$(SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=5_eco &&)

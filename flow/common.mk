@@ -74,11 +74,11 @@ export HOLD_DELAY_CELLS = */HB*xp67_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 0
 
 # Finish
-# The post-route ECO (route_eco.tcl: extraction, repair of slew, capacitance,
-# hold and setup, incremental placement and route) runs ahead of the routing
-# repair when ROUTE_ECO is 1, which the Makefile sets for each level. Its
-# router pass goes over the whole block again (about 50 minutes at the top
-# on 4 threads).
+# The post-route ECO (route_eco.tcl: extraction, clock net repair in
+# eco_clock.tcl, repair of slew, capacitance, hold and setup, incremental
+# placement and route) runs ahead of the routing repair when ROUTE_ECO is 1,
+# which the Makefile sets for each level. Its router pass goes over the
+# whole block again (about 60 minutes at the top on 8 threads).
 export ROUTE_ECO ?= 0
 # The fake macros ship no layout
 export GDS_ALLOW_EMPTY = (fake.*|DFFHQN[VH][24].*)

@@ -17,7 +17,8 @@ proc lap {part} {
 
 # Check the inputs
 foreach path [list $results/5_route.odb $results/5_route.sdc $::env(CONSTRAINTS_SDC) $::env(RCX_RULES) \
-    $::env(LAYER_PARASITICS_FILE) $::env(FLOW_SCRIPTS)/final_rc.tcl $::env(FLOW_SCRIPTS)/pre_grt.tcl] {
+    $::env(LAYER_PARASITICS_FILE) $::env(FLOW_SCRIPTS)/final_rc.tcl $::env(FLOW_SCRIPTS)/pre_grt.tcl \
+    $::env(FLOW_SCRIPTS)/eco_clock.tcl] {
   if {![file readable $path]} {
     utl::error FLW 971 "route eco: missing input $path"
   }
@@ -29,6 +30,7 @@ file delete $results/5_eco.odb $results/5_eco.sdc $results/5_eco-failed.odb
 
 # Load both corners
 load_design 5_route.odb 5_route.sdc
+source $::env(FLOW_SCRIPTS)/eco_clock.tcl
 set block [ord::get_db_block]
 set_thread_count $::env(NUM_CORES)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -158,8 +160,19 @@ set antennas [check_antennas -report_file $reports/5_eco_antennas_before.log]
 puts "route eco: before: $antennas antenna violations"
 lap "figures before"
 
+# Find the clock nets to repair
+set clock_findings [eco_clock_findings]
+lap "clock findings"
+
 # Pass a clean database through
 set found [violations $before]
+lassign $clock_findings branches pins
+if {[llength $branches]} {
+  lappend found "[llength $branches] clock branch nets over the wire limit"
+}
+if {[llength $pins]} {
+  lappend found "[llength $pins] clock pins over the slew limit"
+}
 if {![llength $found]} {
   puts "route eco: nothing violates, 5_route.odb passes through unchanged"
   file copy -force $results/5_route.odb $results/5_eco.odb
@@ -202,6 +215,11 @@ global_route -start_incremental
 # sees no wire on a new net, and repair_design on a routed database was
 # seen to run away in memory.
 est::set_parasitics_src placement
+
+# Repair the clock nets first, so that the timing repairs see their new
+# arrivals
+eco_clock_repair $clock_findings
+lap "clock repair"
 
 # Repair slew and capacitance
 set slew_margin [expr {[env_var_exists_and_non_empty SLEW_MARGIN] ? $::env(SLEW_MARGIN) : 20}]
@@ -455,6 +473,10 @@ lap "extraction after"
 # Report anything left, with its paths. The database goes on to the finish
 # step, so that sign-off judges what the ECO reached.
 set found [violations $after]
+lassign [eco_clock_findings] branches pins
+if {[llength $branches] || [llength $pins]} {
+  lappend found "[llength $branches] clock branch nets over the wire limit and [llength $pins] clock pins over the slew limit"
+}
 if {[llength $found]} {
   foreach scene $scenes {
     report_checks -path_delay max -scenes $scene -slack_max 0 -group_path_count 20 -format end
