@@ -177,6 +177,7 @@ if {![llength $found]} {
   puts "route eco: nothing violates, 5_route.odb passes through unchanged"
   file copy -force $results/5_route.odb $results/5_eco.odb
   file copy -force $results/5_route.sdc $results/5_eco.sdc
+  file copy -force $reports/5_route_drc.rpt $reports/5_eco_drc.rpt
   puts "route eco: done in [expr {[clock seconds] - $stage_start}] s"
   exit
 }
@@ -231,10 +232,13 @@ if {[env_var_equals MATCH_CELL_FOOTPRINT 1]} {
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$footprint -verbose
 lap "repair design"
 
-# Repair hold, then setup
+# Repair hold, then setup. Setup repair keeps every buffer: removing one
+# makes the incremental global router merge the routes of its two nets,
+# and it stopped with GRT-0703 where one of them was a net that hold repair
+# had just made.
 repair_timing_helper -hold
 lap "repair hold"
-repair_timing_helper -setup
+repair_timing_helper -setup -skip_buffer_removal
 lap "repair setup"
 
 # Count the cells that repair added, resized and removed
