@@ -220,6 +220,12 @@ ends within its bound of 160 cycles. An estimate is planned as follows.
    * - Estimate, bound
      - 2,000
      - 4,000
+   * - Estimate, measured (testbench run ``test=workload``)
+     - 1,796, with passes of 141
+     - 3,318, with passes of 268
+
+The four-lane figures are from the sign-off runs of run r15, and the two-lane
+figures from the testbench on a copy of the RTL built with two lanes.
 
 The estimate reads one set while the next period writes the other. When that
 next period ends the sets swap, and the period after it starts to overwrite
@@ -390,8 +396,13 @@ has 8 more, 40 in all at the top's ports.
 
 ``SDFH`` has only an inverted output, as does the ``DFFHQN`` flop that
 synthesis maps to, so the swap keeps the logic function. Each stage of a
-chain inverts, and the scan shift simulation expects a bit to come out
-inverted after an odd number of flops.
+chain inverts, so the stitch ends every chain of an odd length in an
+inverter. Every chain is then non-inverting at its ports, as the scan shift
+simulation of the routed netlists confirms (run r15).
+
+In run r15 the partition's chains are 362 or 363 flops long in the base
+revision and 430 or 431 in the final. The final top's own chains are 603 or
+604, as were the base top's in run r14.
 
 The macro wrappers block the chip and write enables while ``scan_en`` is
 high, so shifting does not write the macros. After shift the state and the
@@ -449,39 +460,11 @@ Floorplan
 Outline
 ~~~~~~~
 
-The first outline is about 318 x 146 um, a ratio of 2.2:1. It is fixed at RTL
-freeze from both revisions' measured cell areas, so that the base lands within
-a point of 51% utilization and the final within a point of 55%. Utilization
-is the standard-cell area of the final database (taps, buffers and clock tree
-included, fill and decap excluded) over the core area less the macros.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Dimension
-     - Derivation
-   * - Width, 318 um
-     - 4 partitions of 74 um and 3 channels of 6 um give 314 um, plus 4 um
-       of margin at the west and east ends
-   * - Height, 146 um
-     - 3 um port band, 79 um partitions and the 64 um strip
-   * - Strip, 64 um
-     - 46.8 um weight-table macros on the south edge and a 15 um bus band
-       above them
-
-The channels of 6 um are well under the 12 um that the specification allows.
-The 3 um band of top rows along the north edge holds the ``smp_in`` port
-buffers.
-
-Outline at RTL freeze
-~~~~~~~~~~~~~~~~~~~~~
-
-The first full pass needed more room than planned. The partition was built in
-88.776 x 94.770 um, where the base revision grew from 51.04% at placement to
-56.50% after global route, with 2,117 hold buffers on the scan paths. The
-top's strip had to grow to 73 um before the buses past the weight macros
-could be routed. The outline for the next pass is sized from those measured
-areas:
+Both revisions share one outline, fixed at RTL freeze from measured cell
+areas so that the base lands within a point of 51% utilization and the final
+within a point of 55%. Utilization is the standard-cell area of the final
+database (taps, buffers and clock tree included, fill and decap excluded)
+over the core area less the macros.
 
 .. list-table::
    :header-rows: 1
@@ -491,31 +474,62 @@ areas:
      - Derivation
    * - Partition die
      - 92.772 x 99.090 um
-     - 4,007 um2 of cells at 51% plus 1,124 um2 of macros gives an 8,987 um2
-       core, kept at the partition's aspect and rounded up to whole sites
-       and rows, with two rows and ten sites of margin
+     - 4,007 um2 of cells (the base partition after global route, run r08) at
+       51% plus 1,124 um2 of macros gives an 8,987 um2 core, kept at the
+       partition's aspect and rounded up to whole sites and rows
+   * - Partition core
+     - 91.692 x 98.010 um
+     - inset by 0.540 um, two rows and ten sites, on every side
+   * - Strip
+     - 73 um
+     - 46.8 um weight-table macros on the south edge and the rows above them
+       for the east-west buses
    * - Top die
      - 393.768 x 176.170 um
-     - 4 partitions, 3 channels of 6 um and 2.34 um at each end, by a 3 um
-       band, the partition and a 73 um strip, plus 1.08 um of margin
+     - 4 partitions, 3 channels of 6 um and 2.34 um at each end, by the
+       partition, a 3 um band above it, the strip, and 1.08 um of core margin
    * - Ratio
      - 2.24:1
      -
 
-The final revision adds 8.0% of cell area at placement, which places it at
-about 55.1% in that outline. It could not be measured after the tree in the
-smaller outline, because it did not legalize there, so that figure is an
-estimate.
+The strip's height was set by global route. With the bus band above the
+macros at 63 um of strip the router overflowed by 577, at 68 um by 40 and at
+73 um by none (run r07). The channels of 6 um are well under the 12 um that
+the specification allows.
+
+The routed partitions of run r15 meet both targets on this outline. The
+figures come from ``make report-part STAGE=6_final``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Cell area
+     - Utilization
+     - Target
+   * - base
+     - 3,938.9 um2
+     - 50.09%
+     - 51%
+   * - final
+     - 4,297.8 um2
+     - 54.66%
+     - 55%
 
 Partition
 ~~~~~~~~~
 
-A partition is about 74 x 79 um. The two bank-0 macros stand in a column at
-the west edge, mirrored (``MY``) so that their M4 pins face east. The two
+A partition is 92.772 x 99.090 um. The two bank-0 macros stand in a column
+at the west edge, mirrored (``MY``) so that their M4 pins face east. The two
 bank-1 macros stand at the east edge in ``R0``, with their pins facing west.
 Lanes 0 and 1 sit beside bank 0 and lanes 2 and 3 beside bank 1. The sample
 bus runs north to south down the middle on M5 and M3, and the east-west
 connections to the macro pins use M4 and M6.
+
+Sample stages 1 and 2 are kept in bands of 4.32 um (16 rows) along the north
+and south edges. Taller bands, reaching from the core's edge to the macros,
+left the rest of the logic too dense for global placement to converge
+(run r13).
 
 ``smp_in`` pins are on the north edge and ``smp_out`` pins on the south edge,
 each above or below its bits. All other partition pins are on the south
@@ -529,37 +543,48 @@ The west end of the strip holds the tap and configuration input registers,
 the configuration decoder, the loop filter and the south-west outputs. The two
 64x256 macros are placed in the middle, under the boundary of ``u_part1`` and
 ``u_part2``, flush on the south edge and facing each other (the west one
-``MY``, the east one ``R0``), with the funnel between them. The bisection and
-period controllers sit next to the funnel.
+``MY``, the east one ``R0``), with the 30 um funnel gap between them. The
+bisection and period controllers sit next to the funnel.
 
-The 15 um band above the macros carries the east-west buses past them: the
-tap slices for ``u_part2`` and ``u_part3``, the shared configuration bus, and
-the ``pass_`` and ``psum_`` buses of all four partitions. Each partition gets
-its tap slice and its weights after the same number of register stages. The
-sample bus crosses the strip north to south on M5 and M7, over the macros
-where it must. A global-route trial of the strip is run before the outline
-freezes.
+The macros block M1 to M4, so every east-west wire past them runs on M6 over
+them or in the 26 um of rows between them and the partitions. Those wires are
+the tap slices for ``u_part2`` and ``u_part3``, the configuration bus, and the
+``pass_`` and ``psum_`` buses of all four partitions. Each partition has its
+own copy of the last register stage of the tap, pass and configuration buses,
+so no register drives across the strip to more than one partition (run r13).
+Each partition gets its tap slice and its weights after the same number of
+register stages. The sample bus crosses the strip north to south on M5 and
+M7, over the macros where it must. Both tops routed clean on this floorplan
+in run r15.
 
 Pin sides
 ~~~~~~~~~
 
-The top's pin sides are given in the port budget table below. About 710
-pins (tap, configuration, clock and reset) are on the west edge of the strip.
-The frequency word, status and scan pins are on the south edge.
+The top's pin sides are given in the port budget table below. The 710 tap,
+configuration, clock and reset pins are on the west edge of the strip on M4
+and M6 in turn, with the clock pin in the middle. The frequency word, status
+and the top's own scan pins are on the south edge at its west end, and each
+partition's scan pins below it.
 
 Layers
 ~~~~~~
 
-Signals use M1 to M6 in a partition and M1 to M7 in the top. M8 and M9 carry
-only power.
+Signals use M2 to M6 in a partition and M2 to M7 in the top. The partition
+uses nothing above M6. M8 and M9 carry only the top's power mesh.
 
 Power grid and IR drop
 ----------------------
 
-A partition's grid has M1 and M2 rails and M5 and M6 straps, with M5 straps
-over the macros down to their M4 supply pins. Its supply pins are its M6
-straps. The top adds M7 straps that land on those pins and a wide mesh of M8
-and M9.
+A partition's grid has M1 and M2 rails, M5 straps 0.216 um wide every
+1.62 um and M6 straps 0.288 um wide every 2.7 um, with M5 straps over the
+macros down to their M4 supply pins. Its supply pins are its M6 straps. The
+top adds its own rails and M5 to M7 straps in the strip, M7 straps that land
+on the partitions' pins, and a mesh of M8 and M9 straps 2 um wide every
+6.4 um over the whole die.
+
+The denser partition straps and the wide mesh were both set by IR runs at
+placement. With M5 straps every 5.4 um the partition dropped 3.4% (run r03),
+and with M8 and M9 at 1.6 um every 10.8 um the top dropped 3.1% (run r06).
 
 The static drop is at most 3% per rail, shared between the levels because
 their drops add.
@@ -575,32 +600,88 @@ their drops add.
      - 4 x 6 mW = 24 mW
    * - Top
      - 2.25%
-     - 2 x 10 mW = 20 mW, and it carries the partitions' 96 mW
+     - 2 x 10 mW = 20 mW, and it carries the partitions' power
    * - Block
      - 3%
-     - 116 mW
+     - 116 mW of macros
 
-The macros alone draw 116 mW, about 2.5 W/mm2 averaged over the outline and
-about 4.1 W/mm2 inside a partition. For the drop analysis the block is fed
+The macros alone draw 116 mW, about 1.7 W/mm2 averaged over the outline and
+about 2.6 W/mm2 inside a partition. For the drop analysis the block is fed
 from the DSP's bump array, with bumps 50 um apart on each rail. Each bump is
-modeled as feed points on the M9 straps under a 16 um pad, not as a single
-point, which overstates the drop. Both levels' grids are checked by an IR run
-at the floorplan stage.
+modelled as feed points on the M9 straps under a 16 um pad, not as a single
+point, which overstates the drop.
+
+Sign-off's IR check of run r15 gives the static drops below, with the cells'
+power from the testbench run ``test=workload``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, revision
+     - Worst rail
+     - Share
+   * - Partition, base
+     - 0.380%
+     - 0.75%
+   * - Partition, final
+     - 0.381%
+     - 0.75%
+   * - Top, base, each partition at its own 62.45 mW
+     - 1.903%
+     - 2.25%
+
+The final top's run of run r15 counted no power for the partitions, so its
+1.217% is not a measure of the drop.
 
 Clocking
 --------
 
-``clk`` enters at the west end of the strip. The top's tree runs east along
-the strip to each partition's clock pin at the middle of its south edge. The
-sinks in the top are balanced to the partitions' insertion delay, so that the
-registered ports between the levels see little skew.
+``clk`` enters at the west edge of the strip. The top's tree runs east along
+the strip to each partition's clock pin at the middle of its south edge.
 
-The macros are clocked early, to meet their 50 ps input hold plus 8 ps of
-hold uncertainty at the fast corner. That needs about 60 ps of advance at the
-fast corner. The same buffers give about 100 ps at the slow corner. The
-advance gives the macros' read path more time and is taken from the paths
-into the macros. The project's scripts measure the skew and insertion delay
-on the built tree.
+The weight macros are taken off the clock net before the tree is built and
+hung afterwards on the register leaf nearest to each, so they are clocked
+with the strip's registers (run r09). A balance step after the tree
+(``cts_balance.tcl``) then lines up the leaves, the gated branches and the
+partitions' clock pins at the fast corner, counting each partition pin with
+the middle of its view's insertion, and adds ``BUFx4`` cells where a branch is
+early (run r11). Hold repair after the tree may use the kit's delay cells.
+
+Because the balance is measured at the fast corner, the spread grows toward
+the slow corner, where cells slow down and wires do not. The clock report of
+the routed tops (``make clock-report-top``, run r15) gives, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, corner
+     - Top registers
+     - Skew
+     - Partition clock pins
+     - Weight macros
+   * - base, FF
+     - 361.5 to 399.7
+     - 38.2
+     - 212.0 to 247.9
+     - 373.0 to 377.5
+   * - base, SS
+     - 556.9 to 620.9
+     - 64.0
+     - 332.3 to 378.8
+     - 572.9 to 588.3
+   * - final, FF
+     - 371.4 to 418.8
+     - 47.3
+     - 228.9 to 240.6
+     - 398.1 to 409.1
+   * - final, SS
+     - 571.2 to 661.2
+     - 90.0
+     - 366.8 to 371.9
+     - 623.9 to 634.9
+
+The typical corner and the clock at the port registers, to which the port
+budgets refer, are given in the Integration notes, section Clock.
 
 Port budgets
 ------------
@@ -694,12 +775,20 @@ The sample bus is split so that the top keeps room for its port buffers.
    * - Stage 2 to ``smp_out``
      - 355 ps output delay
      - 470 ps output delay
-     - 115 ps to cross the 64 um strip
+     - 115 ps to cross the strip
 
-The partition's budgets refer to the clock at the partition's clock pin,
-which the top's tree reaches later than the top's ``clk`` port. That delay
-adds to the top's input share and comes out of its output share. The flat
-timing of the sample bus checks the whole path with the built tree.
+Each level's budgets count from the mean clock arrival at its own port
+registers. The top's balance step lines the partitions' registers up with its
+own through the views' insertion, so the two references lie close together
+(at SS in the base revision of run r15, a mean of 583.2 ps for the top's
+registers and 597.5 ps for the partitions', by flat timing). Flat timing
+checks the whole path with the built tree.
+
+The partition's timing views carry no OCV, because the timing-model writer
+leaves the derates out, and flat timing read partition inputs about 10 ps worse
+at FF than the top's timing on the views (recorded in run r15). The partition's
+flow constraints therefore repair every input from outside to a minimum delay
+of -10 ps. The sign-off constraints keep the budget's minimum of 0.
 
 Sizes and margins
 -----------------
@@ -707,25 +796,43 @@ Sizes and margins
 Cells
 ~~~~~
 
-The cell counts are estimates until trial synthesis.
+The plan estimated 22,000 cells a partition and 14,000 in the top, and the
+routed design is larger at both levels. The figures are from run r15, the
+placed cell counts from ``make report-part STAGE=6_final`` and
+``make report-top STAGE=5_1_grt`` (taps aside), and the logic cells from
+sign-off's size and levels checks (buffers and ties aside).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Cells, estimated
-   * - Weighted-sum lanes of one partition (four lanes)
-     - about 5,000
+     - Estimated
+     - Placed cells, base
+     - Placed cells, final
+     - Logic cells, base
+     - Logic cells, final
    * - One partition
      - 22,000
-   * - Top's logic
+     - 29,792
+     - 31,457
+     - 24,792
+     - 26,811
+   * - Top's own logic
      - 14,000
-   * - Unique (one partition and the top)
-     - 36,000
-   * - Placed (four partitions and the top)
+     - 26,876
+     - 26,871
+     - 18,607
+     - 18,609
+   * - Whole block
      - 102,000
+     -
+     -
+     - 117,775
+     - not measured
 
-The final revision adds about 8% to the partitions.
+Buffers take 4,117 of the base partition's cells and 4,233 of the final's,
+and 8,095 of the base top's. The final revision adds 544 flops to each
+partition (3,441 against 2,897), the 512 mask bits among them.
 
 Partition area
 ~~~~~~~~~~~~~~
@@ -735,39 +842,41 @@ Partition area
 
    * - Item
      - Area
-   * - Core, 74 x 79 um
-     - about 5,850 um2
+   * - Core, 91.692 x 98.010 um
+     - 8,986.7 um2
    * - Four 128x64 macros
-     - 1,124 um2
+     - 1,123.6 um2
    * - Core less macros
-     - about 4,720 um2
-   * - Cells at 51% (base)
-     - about 2,400 um2
-   * - Cells at 55% (final)
-     - about 2,600 um2
-   * - 512 mask bits as ``SDFHx1`` scan flops
+     - 7,863.1 um2
+   * - Cells, base, routed (run r15)
+     - 3,938.9 um2, 50.09%
+   * - Cells, final, routed (run r15)
+     - 4,297.8 um2, 54.66%
+   * - 512 mask bits as ``SDFHx1`` scan flops, estimated
      - about 190 um2
 
-The step from 2,400 to 2,600 um2 is the 8% that the final revision adds, and
-the mask flops alone take about 190 um2 of those 200. The mask's read and
-gating logic must therefore stay lean, and the outline is set from both
-revisions' measured areas rather than from these estimates. At the partition's
-average of about 0.11 um2 a cell, the top's 14,000 cells fill about a tenth of
-the strip's free area, so the strip's size is set by the macros and the bus
-band rather than by cells.
+The final revision adds 358.9 um2 (9.1%) to the partition, about half of it
+in the mask flops. The mask's read and gating logic must therefore stay lean.
+The top's own cells fill 13.84% of its core less the macros and partitions
+(final, after global route), so the strip's size is set by the macros and the
+bus routing rather than by cells.
 
 Lanes
 ~~~~~
 
-``LANES`` is set in the shared package. It is 4 as planned and may become 2
-after trial synthesis, which roughly halves the 5,000 cells of the lanes.
-With ``LANES`` lanes a pass takes ``512 / LANES`` beats plus pipeline. The
-pass bound scales from 160 to 320 cycles, the estimate bound from 2,000 to
-4,000, and the smallest ``k`` from 4 to 5.
+``LANES`` is set in the shared package and is 4. Trial synthesis gave
+20,864 cells for the base partition with four lanes and 15,761 with two, and
+four lanes came nearest the 22,000-cell estimate (run r02). With ``LANES``
+lanes a pass takes ``512 / LANES`` beats plus pipeline. With two lanes the
+pass bound would scale from 160 to 320 cycles, the estimate bound from 2,000
+to 4,000, and the smallest ``k`` from 4 to 5. Two lanes have been simulated on
+a copy of the RTL but not placed or routed.
 
 Cell flavours
 -------------
 
 LVT is the main flavour. SLVT is allowed for at most 35% of the cells, for
-the paths that need it. The project's scripts measure utilization, the SLVT
-share, the sample-bus stage count, skew and insertion delay.
+the paths that need it. The routed partitions of run r15 have 24.3% (base)
+and 24.2% (final), and the base top 9.0% after global route. The project's
+scripts measure utilization, the SLVT share, the sample-bus stage count, skew
+and insertion delay.
