@@ -58,3 +58,8 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # confined to the marker's region, the finish step takes the routed database
 # as it is, with its one M3 short to a VDD via stack.
 export ROUTE_REPAIR_ROUNDS = 0
+
+# The post-route ECO's estimate of the tap_data nets that it reroutes read
+# 18 ps better than their extraction (+0.9 ps against -17.2 ps, run r16),
+# so its setup repair aims 25 ps above zero
+export ECO_SETUP_MARGIN = 25

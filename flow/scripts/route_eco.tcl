@@ -238,6 +238,13 @@ lap "repair design"
 # had just made.
 repair_timing_helper -hold
 lap "repair hold"
+
+# Aim the setup repair above zero by the level's ECO margin, since the
+# estimate of the nets that the ECO reroutes reads better than their
+# extraction
+if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+}
 repair_timing_helper -setup -skip_buffer_removal
 lap "repair setup"
 
