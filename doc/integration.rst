@@ -193,7 +193,7 @@ and the port skew items of ``signoff run``), the clock report of the routed
 top (``make clock-report-top``), and flat timing of both levels
 (``make flat-timing``), all on the routed databases of run r15.
 
-Base revision:
+Base revision (run r15):
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +223,7 @@ Base revision:
      - 343.9 to 450.0
      - 212.0 to 247.9
 
-Final revision:
+Final revision (run r16, after the post-route ECO):
 
 .. list-table::
    :header-rows: 1
@@ -235,23 +235,23 @@ Final revision:
      - Registers in the partitions (flat timing)
      - Partition clock pins (clock report)
    * - SS
-     - 584.9
-     - 41.3
-     - 571.2 to 661.2, mean 623.4
-     - 611.5 to 660.0
-     - 366.8 to 371.9
+     - 585.5
+     - 41.6
+     - 571.5 to 661.8, mean 624.0
+     - 612.0 to 660.5
+     - 367.2 to 372.4
    * - TT
-     - 449.0
-     - 26.7
-     - 443.2 to 507.2, mean 478.5
-     - 465.7 to 515.2
-     - 279.0 to 289.3
+     - 449.5
+     - 27.0
+     - 443.5 to 507.6, mean 479.0
+     - 466.0 to 515.6
+     - 279.3 to 289.7
    * - FF
-     - 371.9
-     - 17.4
-     - 371.4 to 418.8, mean 396.3
-     - 382.5 to 432.5
-     - 228.9 to 240.6
+     - 372.3
+     - 17.7
+     - 371.6 to 419.1, mean 396.7
+     - 382.8 to 432.9
+     - 229.2 to 241.0
 
 The weight-table macros arrive within the top registers' range (base 572.9
 to 588.3 ps at SS, final 623.9 to 634.9 ps). The port-register skew limit in
@@ -589,9 +589,9 @@ the first estimate after the reload.
 What is not signed off
 ----------------------
 
-The final revision's partition passes sign-off (``SIGNOFF PASS``, 28 checks,
-run r15). No other level is signed off. The items below are open, each with
-its figure from the sign-off runs of run r15 unless it names another source.
+Both partitions pass sign-off (``SIGNOFF PASS``, run r16: base 28 checks,
+final 29). Neither top is signed off. The items below are open, each with
+its figure and the run that measured it.
 
 .. list-table::
    :header-rows: 1
@@ -599,44 +599,21 @@ its figure from the sign-off runs of run r15 unless it names another source.
    * - Level, revision
      - Item
      - Figure
-   * - Partition, base
-     - setup at SS on ``tap_data`` inputs, whose hold chains drive routed
-       wires of 6 to 10 fF
-     - -69.0 ps on 11 endpoints
-   * - Partition, base
-     - port skew, sample stage 2 clocked late
-     - 46.9 ps against 44.4 ps, 92 of 852 port registers
-   * - Top, base
-     - levels check, which follows the base partition's own verdict
-     - every check of the top's own passes after the post-route ECO (setup
-       +10.8 ps, hold +2.9 ps)
    * - Top, final
-     - hold, worst on the scan input of ``u_loop_filter/integral_q[17]``
-     - -28.5 ps at SS (6 endpoints), -18.5 ps at TT (8), -15.1 ps at FF (13)
+     - hold at FF on the scan input of ``u_loop_filter/integral_q[17]``, after
+       the post-route ECO
+     - -0.7 ps at FF on 1 endpoint, in both modes (sign-off, run r16); SS and TT met
    * - Top, final
-     - hold at FF into the even weight-table macro, among the 13 endpoints
-       above
-     - -8.9 ps
-   * - Top, final
-     - clock slew at TT on a 177.5 um leaf net
-     - 74.9 ps against 60 ps, 3 of 4,829 clock pins
-   * - Top, final
-     - power and IR drop without the partitions' power
-     - not measured
-   * - Top, final
-     - levels check, run before the partition's own run had passed
-     - not judged
-   * - Both levels, final
      - flat timing (``make flat-timing``)
-     - setup -0.6 ps at SS (2 endpoints), hold -28.5 ps at SS, -18.5 ps at TT,
-       -15.1 ps at FF
+     - setup -1.3 ps at SS (2 endpoints, ``cfg_data`` inputs), hold -0.7 ps at
+       FF (1), run r16
+   * - Top, base
+     - sign-off of the top rebuilt on the base partition's run r16 views
+     - not run in run r16; the top of run r15, built on the earlier partition, passed 27 checks with the levels check open
    * - Whole flow
      - ``make signoff`` from a clean checkout, end to end
      - not run
 
-The final top was finished without the post-route ECO, which took the base
-top's hold from -5.34 ps to +2.89 ps at FF by its own extraction in run r15.
-Flat timing of the base revision passes at every corner and mode (setup
-+0.3 ps at SS, hold +2.9 ps at FF). Every timing figure on a path through a
-macro is an estimate, as noted under Hand-off files. The antenna check is
-reported as not applicable by sign-off at both levels.
+Every timing figure on a path through a macro is an estimate, as noted under
+Hand-off files. The antenna check is reported as not applicable by sign-off
+at both levels.

@@ -210,3 +210,13 @@ where the stage has no global or detailed route.
      - 0 on all four (partition base at iteration 7, final 6; tops 6 and 4)
      - 3,939 and 4,298 um2 (partition cells)
      - ``r15_partition_hold_route.rst``
+   * - r16
+     - partition, base and final; top, final (base rebuilt, not signed off)
+     - post-route ECO with clock repair on both partitions and the final top; sign-off of both partitions and the final top
+     - partition base +10.4 ps, final +44.9 ps; top final +5.8 ps (sign-off)
+     -
+     - partition base +10.2 ps, final +3.5 ps; top final -0.7 ps at FF
+     - 0
+     - 0 after each ECO route (partition base at iteration 8, top final at 4)
+     - 3,909 um2 (partition base cells)
+     - ``r16_route_eco_clock.rst``

@@ -13,7 +13,7 @@ final revision adds a 512-bit bin-exclusion mask in each partition.
 ![Partition, base revision, routed](doc/images/foe_part_base_final.png)
 
 *The partition `foe_part` (base revision) on the frozen outline, routed and
-finished (run r15), drawn from its final database by
+finished after the post-route ECO (run r16), drawn from its final database by
 `scripts/layout_picture.py`. Cells are coloured by unit, the four averaging
 macros are outlined at the west and east edges, buffers, taps and fill are
 light grey, and the pins are red. The two sample-bus stages sit in the narrow
@@ -23,7 +23,8 @@ is drawn the same way in `doc/images/foe_part_final_final.png`.*
 ![Top, base revision, routed](doc/images/foe_top_base_final.png)
 
 *The top `foe_top` (base revision), routed and finished after the post-route
-ECO (run r15), drawn the same way. The four partitions stand in a row along
+ECO (run r15), drawn the same way. The final revision's top after run r16's
+ECO is in `doc/images/foe_top_final_final.png`. The four partitions stand in a row along
 the north edge, and the strip below them holds the weight macros and the
 top's own logic.*
 
@@ -34,59 +35,61 @@ outline (`doc/images/foe_part_base_routed.png`,
 
 ## Status
 
-**The final revision's partition is signed off; nothing else is.** This
-pass (run r15) builds both revisions of both levels on the frozen outline
-(partition 92.772 x 99.090 um, top 393.768 x 176.170 um). Both partitions
-route clean by themselves (base in 56 minutes, final in 76), and both tops
-route clean.
+**Both partitions are signed off (`SIGNOFF PASS`); neither top is.** Run
+r16 adds a clock repair to the post-route ECO (a tree branch net whose
+routed wire is over 35 ps is split, a register whose clock pin slew is over
+60 ps moves to the nearest leaf of its clock) and runs the ECO at the
+partition too. It closes the base partition's setup and port skew and the
+final top's clock slew, and leaves the final top 0.7 ps short of hold at FF
+on one path. The base top is being built again on the base partition's new
+views; that build was not finished and signed off in this pass.
 
 | Level, revision | `signoff run` | Open |
 |---|---|---|
-| `foe_part` final | **SIGNOFF PASS**, 28 checks passed | nothing |
-| `foe_part` base | SIGNOFF FAIL, 23 passed (routing, LVS, DRC, slew, IR drop, equivalence, gate-level simulation among them); the fails that remain are the pending rows that this pass cleared, which are now removed | setup -69.0 ps on 11 `tap_data` inputs, port skew 46.9 ps against 44.4 on sample stage 2 |
-| `foe_top` final | SIGNOFF FAIL, 25 passed, without the post-route ECO (the levels item failed only because the partition's run was being repeated at the time) | hold -28.5 ps at SS and -18.5 ps at TT (FF met) on a scan path into the loop filter's gated branch, clock slew 74.9 ps at TT on one 177.5 um leaf net |
-| `foe_top` base | SIGNOFF FAIL, 27 passed (slack at every corner and mode, clocks, slew, LVS, routing, DRC, IR drop 1.903%, equivalence, gate-level simulation, mutants); the one failed check is the slew row that this run cleared, now removed | the levels check, which follows the base partition's own verdict |
+| `foe_part` base | **SIGNOFF PASS** (run r16) | nothing |
+| `foe_part` final | **SIGNOFF PASS**, 29 checks passed (run r16, on the rewritten GDS of the unchanged database) | nothing |
+| `foe_top` final | SIGNOFF FAIL, 28 checks passed; `record` failed because the figures moved from run r15's, and slack is open on the row below | hold -0.7 ps at FF on the scan input of `u_loop_filter/integral_q[17]` (1 endpoint) |
+| `foe_top` base | run r15: 27 checks passed, the levels check failed behind the base partition of that run; rebuilt in run r16 on the new partition views, not signed off | the rebuilt top's sign-off |
 
 Every miss is in `signoff/pending` with its figure and cause. Fixed at their
-cause in this pass:
+cause in this pass (run r16):
 
-- The partition's routing patch, its M5 short and the doubled hold buffers:
-  the hold repair after the tree now uses the kit's delay cells at both
-  levels (1,591 hold buffers after the tree in the base partition, against
-  3,898), so the strip beside sample stage 2 no longer crowds. The router
-  ends clean at iteration 7 in 56 minutes (16 markers at its 30-iteration
-  cap in 3 h 23 min before).
-- Flat-timing hold across the levels: `write_timing_model` leaves derates
-  out of the views (written with and without them, the views are identical),
-  and flat timing read the partition inputs about 10 ps worse than the top's
-  sign-off on the views. The partition's flow now repairs every input from
-  outside with a 10 ps hold margin, in place of 20 ps on `tap_data` alone.
-- The final partition's utilization, 54.66% on its routed database against
-  55% (56.43% before); base 50.09% against 51%.
-- Partition slew, repaired with 10% slew and capacitance margins.
-- The post-route ECO runs by default at the top. On the base top it took
-  hold from -5.34 ps (FF) and -2.54 ps (SS) and 2 slew violators to +2.89 ps
-  and +11.01 ps and none, by its own extraction, with setup at +16.66 ps.
-- Two faults of the build: a change of the SDC did not reach placement, and
-  a change of the repair margins reran no step.
+- Base partition setup on `tap_data`, -69.0 ps to +10.4 ps: the post-route
+  ECO now runs at the partition, and its setup repair aims 25 ps above zero,
+  since its estimate of the nets that it reroutes read 18 ps better than
+  their extraction in a first pass (+0.9 ps against -17.2 ps).
+- Base partition port skew, 46.9 ps to 34.3 ps (limit 44.4 ps): one branch
+  net of the tree had been routed round a detour of about 65 um to its far
+  leaves, where 25 um would do, so its wire took 43.4 ps against 4 to 16 ps
+  on its seven siblings. The ECO splits such a net in two with a copy of its
+  driver, and routes both halves again.
+- Final top clock slew, 74.9 ps to under 60 ps: the tree builder had put
+  three registers 117 um from their leaf buffer; the ECO moves them to the
+  leaf beside them. The ECO's hold repair took the final top's hold from
+  -28.5 ps at SS and -15.1 ps at FF to +2.1 ps and -0.7 ps.
+- Two faults of the ECO: a buffer removal during setup repair stopped the
+  incremental global router (GRT-0703), and a database passed through
+  unchanged left the routing repair without its router report.
 
-The figures below come from the runs they name, recorded in `runs/`. Run r15
-ran on the flow of commit `7d012b4` and its sign-off runs on the sign-off
-configuration of commit `0b85e9b`; the final top was finished with
-`ROUTE_ECO_top=0` to fit the session. Earlier runs name their own commits.
+The figures below come from the runs they name, recorded in `runs/`. Run r16
+ran the partitions' ECO on the flow of commit `95d10ad` and the final top's
+ECO on that of commit `00466b9` (the two differ only in the partition's ECO
+setup margin), and its sign-off runs on the sign-off configuration of commit
+`67d24cd`. Figures marked r15 come from the flow of commit `7d012b4`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 888 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | partition final +44.9 ps, base -69.0 ps on 11 `tap_data` inputs (sign-off, routed, extracted); top base +10.8 ps, final +4.5 ps (sign-off); flat timing base +0.3 ps at SS, final -0.6 ps | r15 |
-| Hold at FF, 8 ps uncertainty | partition final +3.5 ps, base +5.9 ps (sign-off); top base +2.9 ps after the ECO, final -28.5 ps at SS without it (sign-off); flat timing base +2.9 ps at FF and met at every corner, final -28.5 ps at SS | r15 |
+| Core clock 888 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | partition base +10.4 ps, final +44.9 ps; top final +5.8 ps (sign-off, routed, extracted); top base +10.8 ps on the earlier partition (r15); flat timing final -1.3 ps at SS on 2 `cfg_data` inputs, base +0.3 ps (r15) | r16, r15 |
+| Hold at FF, 8 ps uncertainty | partition base +10.2 ps, final +3.5 ps; top final -0.7 ps on 1 endpoint after the post-route ECO (from -15.1 ps, and -28.5 ps at SS to met) (sign-off); top base +2.9 ps (r15); flat timing final -0.7 ps, base +2.9 ps (r15) | r16, r15 |
+| Clock pin slew at most 60 ps at TT; port registers within 44.4 ps of their mean | partition base 34.3 ps skew (was 46.9); top final slew 48.7 ps (was 74.9), skew 41.6 ps | r16 |
 | Pass at most 160 cycles, estimate at most 2,000 (four lanes) | 141 and 1,796 cycles | testbench `test=workload` |
-| About 22,000 cells a partition, 14,000 in the top (four lanes) | partition base 29,792 cells routed with 4,117 buffers and 2,897 scan flops (35% over the estimate with `LANES` = 4); final 31,457; top base 26,876 after global route | r15 |
-| Partition utilization 51% base, 55% final, on one outline (final database) | base 50.09%, final 54.66% on their routed databases | r15 |
-| SLVT at most 35% of cells | partition base 24.3%, final 24.2%; top base 9.0% | r15 |
-| Static IR drop: 0.75% in a partition, 2.25% in the top | partition base 0.380%, final 0.381% (worst rail); top base 1.903%, final 1.217% (worst rail) | r15 |
-| Sample bus through exactly two register stages | all 256 bits of both routed partitions (`make sample-stages`); all 1,024 bits of both routed tops (`make sample-stages-top`) | r15 |
-| Scan: every flop on one of 8 chains a level | partition base 8 chains of 362 or 363 flops, final 430 or 431, each ending in a port buffer, shifted through in simulation of both routed partitions; all 40 chains shifted through in simulation of both routed tops | r15 |
-| Outline about 2.2:1, channels at most 12 um | 393.768 x 176.170 um (2.24:1), 6 um channels; the two revisions' routed partitions are equal in outline, pins, macros and grid (`make compare-revisions`) | r15, r13 |
+| About 22,000 cells a partition, 14,000 in the top (four lanes) | partition base 29,837 cells routed with 4,162 buffers and 2,897 scan flops (36% over the estimate with `LANES` = 4); final 31,457; top final 27,056 with 8,273 buffers | r16, r15 |
+| Partition utilization 51% base, 55% final, on one outline (final database) | base 50.14%, final 54.66% on their routed databases | r16, r15 |
+| SLVT at most 35% of cells | partition base 24.6%, final 24.2%; top final 9.0% | r16, r15 |
+| Static IR drop: 0.75% in a partition, 2.25% in the top | partition base 0.380%, final 0.381% (worst rail); top final 1.923% with the partitions' power counted (302.5 mW); top base 1.903% (r15) | r16, r15 |
+| Sample bus through exactly two register stages | all 256 bits of both routed partitions (`make sample-stages`); all 1,024 bits of the routed final top (`make sample-stages-top`), and of the base top in r15 | r16, r15 |
+| Scan: every flop on one of 8 chains a level | partition base 8 chains of 362 or 363 flops, final 430 or 431, each ending in a port buffer, shifted through in simulation of both routed partitions; all 40 chains shifted through in simulation of the routed final top, and of the base top in r15 | r16, r15 |
+| Outline about 2.2:1, channels at most 12 um | 393.768 x 176.170 um (2.24:1), 6 um channels; the two revisions' routed partitions are equal in outline, pins, macros and grid (`make compare-revisions`, r16) | r16, r13 |
 
 ## RTL freeze
 
@@ -102,34 +105,29 @@ catch a surviving reset mutant; the RTL did not change.
 
 ## What is open
 
-- Base partition, setup on `tap_data` (-69.0 ps on 11 inputs at SS). The
-  inputs' hold chains run between the pins on the south edge and the
-  register rows 5 to 13 um above, and their routed wires carry 6 to 10 fF
-  where global route estimated 1 to 2, so a delay cell takes 153 ps at SS
-  against 85 ps estimated. A post-route ECO on a copy of the routed database
-  repaired it at its estimate (+1.2 ps, 13 flavour swaps, 2 upsizes, 48 hold
-  buffers), but its router pass was stopped for memory, so the partition's
-  ECO stays off (`ROUTE_ECO_part=0`) until it has been judged after routing.
-  The final partition, built the same way, meets setup by 44.9 ps.
-- Base partition, port skew: sample stage 2's registers are clocked up to
-  46.9 ps after the port registers' mean against 44.4 ps. The tree's
-  south-west branch carries 329 sinks, and extraction adds 44 to 50 ps there
-  against 16 to 24 ps elsewhere. Two other sink clusterings did not change
-  the spread at the estimate.
-- Final top, hold at SS and TT on the scan input of `u_loop_filter`'s gated
-  branch (clocked 130 ps after the weight table's leaf at SS, FF met) and
-  clock slew at TT on `clknet_leaf_152_clk_regs`, a leaf net of 177.5 um. It
-  ran without the post-route ECO. The slew is on a clock net, which the ECO
-  does not repair, so it needs a change to the top's tree.
-- Base top: only the levels check, since the base partition's own run fails. Its own checks all pass with the ECO.
-- Flat timing passes on the base revision at every corner and mode and fails on the final one (hold -28.5 ps at SS, -15.1 ps at FF, setup -0.6 ps at SS), whose top ran without the ECO.
+- Final top, hold at FF: -0.7 ps on one scan path
+  (`u_weight_table/pair_q[117]` into `u_loop_filter/integral_q[17]`), left
+  by the post-route ECO, which makes one repair pass; its estimate of the
+  rerouted hold buffers' nets differs from their extraction by more than
+  that. Flat timing of the final revision misses by the same 0.7 ps there,
+  and by 1.3 ps of setup at SS on two `cfg_data` inputs, which the top's
+  sign-off meets; that gap was not traced.
+- Final top sign-off: the run on its final database (28 checks passed) also
+  failed the `record` check, since its figures moved from run r15's (hold
+  -28.5 to -0.7 ps, power 50.0 to 302.5 mW now that the partitions' power is
+  counted). A run with `--record` was started to record them.
+- Base top: rebuilt from its tree on the base partition's run r16 views (a
+  clean route, and the ECO from hold -8.29 ps at FF). Its finish and
+  sign-off were not complete at this landing, so the base top is not signed
+  off; run r15's base top (27 checks passed, levels open) was built on the
+  earlier partition.
 - `make signoff` from a clean checkout has not been run end to end. The
-  stage times of this pass (each level's `step_times.txt`) add up to about
-  5 h 20 min on the longest chain: the final partition to its views in about
-  1 h 50 min, the top from its tree to the finished GDS in about 2 h 50 min
-  (the ECO's router pass about an hour of it, with 12 minutes held for
-  memory not counted), and the top's sign-off in about 40 minutes. That is
-  over the 5 h aimed at, and detailed routing is most of it.
+  longest chain in this pass was the base: partition ECO about 45 minutes,
+  then the top from its tree (CTS 7 min, global route 12 min, detailed route
+  about 85 min, ECO about 75 min), over the 5 h aimed at once the
+  partition's own route and the sign-off runs are added.
+- Hand-off views: `make handoff REV=final` built the final revision's set
+  in 322 s; the base set waits for the rebuilt base top.
 
 ## Tools
 
