@@ -147,13 +147,12 @@ make ci
 lock,design,bench,coverage` on each level and revision, the mutants of both
 revisions, the flow of the base partition through global placement with its
 own checks, `signoff run --early` on both levels, and the four-state reset
-check, and ends with `ci: N passed, M failed`. It took about 40 minutes (12
-passed, 0 failed) in a fresh clone of commit `716d811` on this machine with
-an empty `HOME`, at 2 threads for the flow and 3 for the mutants while other
-runs shared the machine. The commits since change the flow, the testbench's
-`reset` run and the sign-off configuration, and have not been run in a fresh
-clone. The sign-off runs of run r15 passed the bench, coverage and mutant
-checks on both revisions.
+check, and ends with `ci: N passed, M failed`. It passed in about 32
+minutes on commit `78f4448`, in a fresh clone with an empty `HOME`. The
+commits since change the post-route ECO and the finish step's settings, add
+the hand-off target and change documents and sign-off records; they have not
+been run in a fresh clone. The sign-off runs of run r16 passed the bench,
+coverage and mutant checks on both partitions and the final top.
 
 ## Building
 
@@ -171,8 +170,9 @@ checks on both revisions.
 | `make clock-report-part`, `make clock-report-top` | clock insertion delay, skew and slew at every corner and mode |
 | `make flat-timing` | both levels' netlists and SPEF in one timer session, each corner and mode |
 | `make compare-revisions` | the two revisions' outlines, pins, macros and grid compared |
+| `make handoff REV=base` | the hand-off set of one revision from the routed databases, with a manifest, in `build/handoff/REV` (both revisions without `REV`) |
 | `make signoff` | both revisions of every level from a clean checkout to GDS (the revisions side by side), `signoff run` on each, and the project's own checks with the revision comparison on the routed databases (outside CI, some hours) |
-| `make final-top REV=base ROUTE_ECO_top=0` | the top's finish step without the post-route ECO, which runs by default at the top (`ROUTE_ECO_part=1` adds it to the partition's) |
+| `make final-top REV=base ROUTE_ECO_top=0` | the top's finish step without the post-route ECO, which runs by default at both levels (`ROUTE_ECO_part=0` leaves it out of the partition's) |
 
 The partition's flow runs on 4 threads and the top's on 8, and the detailed
 router of each level on 8, pinned in the Makefile so that a run repeats
