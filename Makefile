@@ -48,7 +48,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(BUILD) FLOW_VARIANT=$(REV) NUM_CORES=$(CORES_$(1)) \
   VERILOG_FILES="$(RTL_$(1))" SDC_FILE=$(SDC_$(1)) \
   DONT_USE_CELLS="$(DONT_USE)" PART_RESULTS=$(RESULTS_part) CONSTRAINTS_SDC=$(SDC_$(1)) \
-  ROUTE_ECO=$(ROUTE_ECO_$(1))
+  ROUTE_ECO=$(ROUTE_ECO_$(1)) ECO_ROUNDS=$(ECO_ROUNDS)
 
 FORCE:
 
@@ -65,10 +65,10 @@ $(foreach level,$(LEVELS),$(eval $(STAMPS_$(level))/variables.txt: FORCE ; \
 
 # A step's content sum covers its input files and settings. It is rewritten
 # only when that content changes, so make reruns a step only for new content.
-# $(1) files, $(2) variable names
+# $(1) files, $(2) variable names, $(3) further lines to print
 define write_sum
 	@{ md5sum $(sort $(1)) | sed 's|$(CURDIR)/||'; \
-	   grep -E '^($(subst $(space),|,$(sort $(2)))):' $(@D)/variables.txt || true; } > $@.$$$$ && \
+	   grep -E '^($(subst $(space),|,$(sort $(2)))):' $(@D)/variables.txt || true; $(3) } > $@.$$$$ && \
 	if cmp -s $@.$$$$ $@; then rm $@.$$$$; \
 	else test ! -f $@ || cp $@ $@.old; mv $@.$$$$ $@; echo "$(@F): inputs changed"; fi
 endef
@@ -217,7 +217,7 @@ $(foreach level,$(LEVELS),$(eval $(call step,$(level),5_route.odb, \
 
 # The routing repair takes the place of the platform's metal fill, which
 # ASAP7 does not use, and writes 6_1_fill.odb
-FINISH_VARIABLES := PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY ADDITIONAL_GDS ROUTE_REPAIR_ROUNDS FILL_CELLS ROUTE_ECO ECO_SETUP_MARGIN
+FINISH_VARIABLES := PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY ADDITIONAL_GDS ROUTE_REPAIR_ROUNDS FILL_CELLS ROUTE_ECO ECO_SETUP_MARGIN ECO_ROUNDS
 FINISH_SCRIPTS_part := $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/route_eco.tcl $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/pre_grt.tcl $(SCRIPTS)/final_rc.tcl scripts/gds_prefix.py
 FINISH_SCRIPTS_top := $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/route_eco.tcl $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/pre_grt.tcl $(SCRIPTS)/final_rc.tcl $(RESULTS_part)/6_final.gds
 # The partition's GDS carries its own cells under its name, so that its via
@@ -233,8 +233,19 @@ GDS_AFTER_top =
 # (run r15).
 ROUTE_ECO_part ?= 1
 ROUTE_ECO_top ?= 1
-route_eco = $(if $(filter 1,$(ROUTE_ECO_$(1))),flock $(STAMPS_$(1))/lock $(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES_$(1)) run \
-  RUN_SCRIPT=$(SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=5_eco &&)
+# The ECO runs in rounds, each in a session of its own on the database of
+# the one before: round 1 reads 5_route, the last writes 5_eco, and the
+# rounds between write 5_eco_N. A round that finds nothing to repair passes
+# its database through. One round on the final top ended 0.74 ps short of
+# hold at FF on a scan path where its estimate of the new hold buffer's
+# nets had read +12 ps (run r16); a second round repairs what the first
+# one's extraction still shows.
+ECO_ROUNDS ?= 2
+eco_input = $(if $(filter 1,$(1)),5_route,5_eco_$(shell expr $(1) - 1))
+eco_output = $(if $(filter $(ECO_ROUNDS),$(1)),5_eco,5_eco_$(1))
+route_eco = $(if $(filter 1,$(ROUTE_ECO_$(1))),$(foreach round,$(shell seq 1 $(ECO_ROUNDS)), \
+  flock $(STAMPS_$(1))/lock $(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES_$(1)) run RUN_SCRIPT=$(SCRIPTS)/route_eco.tcl \
+  RUN_LOG_NAME_STEM=$(call eco_output,$(round)) ECO_INPUT=$(call eco_input,$(round)) ECO_OUTPUT=$(call eco_output,$(round)) &&))
 route_repair = $(route_eco) flock $(STAMPS_$(1))/lock $(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES_$(1)) run \
   RUN_SCRIPT=$(SCRIPTS)/route_repair.tcl RUN_LOG_NAME_STEM=6_1_repair
 $(foreach level,$(LEVELS),$(eval $(call step,$(level),6_final.gds, \
@@ -262,8 +273,7 @@ abstract = $(call orfs,part) run RUN_SCRIPT=$(SCRIPTS)/abstract.tcl RUN_LOG_NAME
   CORNERS=$(1) ABSTRACT_STAGE=$(ABSTRACT_STAGE)
 
 $(STAMPS_part)/abstract.sum: $(ABSTRACT_INPUTS) FORCE
-	$(call write_sum,$(ABSTRACT_INPUTS),)
-	@echo "ABSTRACT_STAGE: $(ABSTRACT_STAGE)" >> $@
+	$(call write_sum,$(ABSTRACT_INPUTS),,echo "ABSTRACT_STAGE: $(ABSTRACT_STAGE)";)
 
 $(ABSTRACT) &: $(STAMPS_part)/abstract.sum
 	@echo "== foe_part $(REV): abstract from $(ABSTRACT_STAGE)"

@@ -1,4 +1,7 @@
-# Post-route timing ECO
+# Post-route timing ECO, one round: read a routed database, repair it and
+# route it again, and write the result. ECO_INPUT and ECO_OUTPUT name the
+# two (5_route and 5_eco unless set). The Makefile runs ECO_ROUNDS rounds,
+# each in a session of its own on the database of the one before.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
@@ -6,6 +9,12 @@ set reports $::env(REPORTS_DIR)
 set objects $::env(OBJECTS_DIR)
 set stage_start [clock seconds]
 set part_start $stage_start
+set input [expr {[env_var_exists_and_non_empty ECO_INPUT] ? $::env(ECO_INPUT) : "5_route"}]
+set output [expr {[env_var_exists_and_non_empty ECO_OUTPUT] ? $::env(ECO_OUTPUT) : "5_eco"}]
+if {$input eq $output} {
+  utl::error FLW 987 "route eco: input and output are both $input"
+}
+puts "route eco: from $input.odb to $output.odb"
 
 # Print the time of each part
 proc lap {part} {
@@ -16,7 +25,7 @@ proc lap {part} {
 }
 
 # Check the inputs
-foreach path [list $results/5_route.odb $results/5_route.sdc $::env(CONSTRAINTS_SDC) $::env(RCX_RULES) \
+foreach path [list $results/$input.odb $results/$input.sdc $::env(CONSTRAINTS_SDC) $::env(RCX_RULES) \
     $::env(LAYER_PARASITICS_FILE) $::env(FLOW_SCRIPTS)/final_rc.tcl $::env(FLOW_SCRIPTS)/pre_grt.tcl \
     $::env(FLOW_SCRIPTS)/eco_clock.tcl] {
   if {![file readable $path]} {
@@ -26,10 +35,10 @@ foreach path [list $results/5_route.odb $results/5_route.sdc $::env(CONSTRAINTS_
 if {![env_var_exists_and_non_empty FILL_CELLS]} {
   utl::error FLW 972 "route eco: FILL_CELLS is not set"
 }
-file delete $results/5_eco.odb $results/5_eco.sdc $results/5_eco-failed.odb
+file delete $results/$output.odb $results/$output.sdc $results/$output-failed.odb
 
 # Load both corners
-load_design 5_route.odb 5_route.sdc
+load_design $input.odb $input.sdc
 source $::env(FLOW_SCRIPTS)/eco_clock.tcl
 set block [ord::get_db_block]
 set_thread_count $::env(NUM_CORES)
@@ -58,9 +67,9 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 proc extract {odb name} {
-  global objects scenes cut_resistances
-  set spef $objects/5_eco_$name.spef
-  set script $objects/5_eco_extract_$name.tcl
+  global objects scenes cut_resistances output
+  set spef $objects/${output}_$name.spef
+  set script $objects/${output}_extract_$name.tcl
   file delete $spef
   set channel [open $script w]
   puts $channel "read_db $odb"
@@ -69,7 +78,7 @@ proc extract {odb name} {
   puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
   puts $channel "write_spef $spef"
   close $channel
-  set log $objects/5_eco_extract_$name.log
+  set log $objects/${output}_extract_$name.log
   if {[catch {exec $::env(OPENROAD_EXE) -no_splash -no_init -exit -threads $::env(NUM_CORES) $script >& $log}]
       || ![file exists $spef]} {
     utl::error FLW 970 "route eco: extraction of $odb failed, see $log"
@@ -148,15 +157,15 @@ proc violations {figures} {
 
 # Keep the failed database for a look, then stop
 proc fail {id message} {
-  global results
-  orfs_write_db $results/5_eco-failed.odb
+  global results output
+  orfs_write_db $results/$output-failed.odb
   utl::error FLW $id "route eco: $message"
 }
 
-extract $results/5_route.odb before
+extract $results/$input.odb before
 lap "extraction before"
 set before [figures before]
-set antennas [check_antennas -report_file $reports/5_eco_antennas_before.log]
+set antennas [check_antennas -report_file $reports/${output}_antennas_before.log]
 puts "route eco: before: $antennas antenna violations"
 lap "figures before"
 
@@ -174,10 +183,10 @@ if {[llength $pins]} {
   lappend found "[llength $pins] clock pins over the slew limit"
 }
 if {![llength $found]} {
-  puts "route eco: nothing violates, 5_route.odb passes through unchanged"
-  file copy -force $results/5_route.odb $results/5_eco.odb
-  file copy -force $results/5_route.sdc $results/5_eco.sdc
-  file copy -force $reports/5_route_drc.rpt $reports/5_eco_drc.rpt
+  puts "route eco: nothing violates, $input.odb passes through unchanged"
+  file copy -force $results/$input.odb $results/$output.odb
+  file copy -force $results/$input.sdc $results/$output.sdc
+  file copy -force $reports/${input}_drc.rpt $reports/${output}_drc.rpt
   puts "route eco: done in [expr {[clock seconds] - $stage_start}] s"
   exit
 }
@@ -295,7 +304,7 @@ foreach net [$block getNets] {
   }
 }
 puts "route eco: wiring taken off $unrouted nets"
-global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
 
 # Guide the nets that global routing left without guides. The incremental
 # router skips a new net whose pins share one gcell, and the detailed
@@ -381,14 +390,14 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
 } else {
   lappend router_args -drc_report_iter_step 5
 }
-set drc_report $reports/5_eco_drc.rpt
+set drc_report $reports/${output}_drc.rpt
 
 # Route, and take the wiring off the nets of a pin that the router finds
 # without access. The router can stop so on nets that the ECO did not
 # touch, and routes them once they are unrouted.
 proc route {} {
-  global router_args drc_report objects
-  set log $objects/5_eco_route.log
+  global router_args drc_report objects output
+  set log $objects/${output}_route.log
   for {set attempt 1} {1} {incr attempt} {
     file delete $drc_report
     if {![catch {tee -file $log [list detailed_route -output_drc $drc_report {*}$router_args]} message]} {
@@ -463,9 +472,9 @@ if {[llength $markers]} {
 if {![design_is_routed -verbose]} {
   fail 983 "design has unrouted nets"
 }
-set antennas [check_antennas -report_file $reports/5_eco_antennas.log]
+set antennas [check_antennas -report_file $reports/${output}_antennas.log]
 if {$antennas} {
-  fail 984 "$antennas antenna violations left, see $reports/5_eco_antennas.log"
+  fail 984 "$antennas antenna violations left, see $reports/${output}_antennas.log"
 }
 
 # Fill the rows again
@@ -475,9 +484,9 @@ check_placement -verbose
 lap "fill"
 
 # Write the result, then judge it from its own extraction
-orfs_write_db $results/5_eco.odb
-orfs_write_sdc $results/5_eco.sdc
-extract $results/5_eco.odb after
+orfs_write_db $results/$output.odb
+orfs_write_sdc $results/$output.sdc
+extract $results/$output.odb after
 set after [figures after]
 lap "extraction after"
 
