@@ -75,6 +75,13 @@ export DETAILED_ROUTE_END_ITERATION = 30
 
 # Finish
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl
+# The port budgets count from the mean clock arrival at the registers. Here
+# the partitions are abstracts and only the top's own registers count: the
+# reference arrives at 623.0 ps at SS (run r16). Flat timing also counts the
+# partitions' 13,764 registers, and its reference arrives at 630.1 ps, so an
+# input path that the top met by 6.1 ps missed flat timing by 1.0 ps. The
+# post-route ECO's setup repair therefore aims 10 ps above zero.
+export ECO_SETUP_MARGIN = 10
 export ADDITIONAL_GDS = $(PART_VIEWS)/6_final.gds
 
 # Floorplan targets held by the checks
