@@ -86,7 +86,7 @@ $(RESULTS_$(1))/$(2): $(STAMPS_$(1))/$(2).sum
 	@mkdir -p $(LOGS_$(1))
 	@date +%s > $(STAMPS_$(1))/$(2).start
 	$(6)
-	flock $(STAMPS_$(1))/lock $$(call orfs,$(1)) $(5)
+	flock $(STAMPS_$(1))/lock $(if $(filter 5_route.odb,$(2)),$$(ROUTER_LOCK_$(1))) $$(call orfs,$(1)) $(5)
 	$(7)
 	@echo "$(2) $$$$(( $$$$(date +%s) - $$$$(cat $(STAMPS_$(1))/$(2).start) )) s" >> $(LOGS_$(1))/step_times.txt
 endef
@@ -241,12 +241,18 @@ ROUTE_ECO_top ?= 1
 # nets had read +12 ps (run r16); a second round repairs what the first
 # one's extraction still shows.
 ECO_ROUNDS ?= 2
+# A top's detailed router peaks at 21 to 25.5 GB (runs r16 and r17), so the
+# two revisions' top routers, in the detailed route and in each ECO round,
+# take turns on a lock of their own. The partitions' routers (about 12 GB)
+# run side by side.
+ROUTER_LOCK_part :=
+ROUTER_LOCK_top = flock $(BUILD)/stamps/top_router.lock
 eco_input = $(if $(filter 1,$(1)),5_route,5_eco_$(shell expr $(1) - 1))
 eco_output = $(if $(filter $(ECO_ROUNDS),$(1)),5_eco,5_eco_$(1))
 route_eco = $(if $(filter 1,$(ROUTE_ECO_$(1))),$(foreach round,$(shell seq 1 $(ECO_ROUNDS)), \
-  flock $(STAMPS_$(1))/lock $(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES_$(1)) run RUN_SCRIPT=$(SCRIPTS)/route_eco.tcl \
+  flock $(STAMPS_$(1))/lock $(ROUTER_LOCK_$(1)) $(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES_$(1)) run RUN_SCRIPT=$(SCRIPTS)/route_eco.tcl \
   RUN_LOG_NAME_STEM=$(call eco_output,$(round)) ECO_INPUT=$(call eco_input,$(round)) ECO_OUTPUT=$(call eco_output,$(round)) &&))
-route_repair = $(route_eco) flock $(STAMPS_$(1))/lock $(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES_$(1)) run \
+route_repair = $(route_eco) flock $(STAMPS_$(1))/lock $(ROUTER_LOCK_$(1)) $(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES_$(1)) run \
   RUN_SCRIPT=$(SCRIPTS)/route_repair.tcl RUN_LOG_NAME_STEM=6_1_repair
 $(foreach level,$(LEVELS),$(eval $(call step,$(level),6_final.gds, \
   $(RESULTS_$(level))/5_route.odb $(RESULTS_$(level))/5_route.sdc $(FINISH_SCRIPTS_$(level)), \

@@ -3,7 +3,8 @@
 # Both revisions of every level from a clean checkout to GDS, then signoff on
 # each level and revision, then the project's own checks. The two revisions
 # build side by side, each level at its pinned thread counts, so a run needs
-# 16 threads for most of its time.
+# 16 threads for most of its time; their top routers take turns on a lock,
+# since one peaks at up to 25.5 GB of the machine's 47.
 SIGNOFF_OUT ?= build/signoff
 REVISIONS := base final
 
