@@ -49,17 +49,17 @@ foe_top-base,wire_length_um,441345
 foe_top-final,bench_estimate_cycles,1796
 foe_top-final,bench_lanes,4
 foe_top-final,bench_pass_cycles,141
-foe_top-final,cell_area_um2,3917.25
+foe_top-final,cell_area_um2,3917.98
 foe_top-final,core_area_um2,68704.7
 foe_top-final,die_area_um2,69370.1
 foe_top-final,estimate_cycles_times_lanes,7184
 foe_top-final,excepted_endpoints,0
 foe_top-final,exceptions,2
-foe_top-final,hold_slack_ns,-0.00074
+foe_top-final,hold_slack_ns,0.0036
 foe_top-final,pass_cycles_times_lanes,564
 foe_top-final,period_ns,0.888
-foe_top-final,power_mw,302.499
-foe_top-final,setup_slack_ns,0.0058
+foe_top-final,power_mw,302.504
+foe_top-final,setup_slack_ns,0.010226
 foe_top-final,synth_cells,19972
 foe_top-final,timed_endpoints,27132
-foe_top-final,wire_length_um,439894
+foe_top-final,wire_length_um,439896
