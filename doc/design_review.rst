@@ -109,7 +109,8 @@ document, section Runs.
      - Floorplan IR runs: partition 0.475% (run r03), top 1.95% (run r06),
        both at placement. Sign-off on the routed databases of run r15:
        partition 0.381%, base top 1.903% against 2.25%. The final top's
-       sign-off counted no partition power, so its drop is not measured
+       sign-off, with the partitions' power counted (302.5 mW in all):
+       1.923% (runs r16 and r17)
    * - 9
      - The 512 mask bits alone take about 190 um2 as scan flops, 7.8% of the
        partition's cells before the mask's muxes and gates, so the final
@@ -215,8 +216,10 @@ document, section Runs.
        their inputs.
      - Sign-off hold at FF (run r15): the base top meets hold at every
        corner, worst +2.9 ps and not at a macro. The final top, finished
-       without the post-route ECO, misses by 8.9 ps at FF on the even weight
-       macro's address input
+       without the post-route ECO, missed by 8.9 ps at FF on the even weight
+       macro's address input; after the ECO's two rounds it meets hold at
+       every corner, worst +3.6 ps at FF and not at a macro (sign-off, run
+       r17)
    * - 22
      - The split of the sample-bus budget left the top less time than one
        port buffer.
@@ -269,7 +272,7 @@ document, section Runs.
      - Testbench run ``test=flat``, pass on both revisions (sign-off testbench,
        run r15)
 
-Three cases are not closed. The final top, finished without the post-route
-ECO, misses hold at the weight macro's input (case 21), and its IR drop was
-not measured with the partitions' power (case 8). The blocking of the
-macros' enables during a shift (case 23) has no test.
+One case is not closed: the blocking of the macros' enables during a shift
+(case 23) has no test. The final top's hold at the weight macro's input
+(case 21) and its IR drop with the partitions' power (case 8) were measured
+in its sign-off runs r16 and r17, and run r17 passes both.

@@ -782,7 +782,12 @@ registers. The top's balance step lines the partitions' registers up with its
 own through the views' insertion, so the two references lie close together
 (at SS in the base revision of run r15, a mean of 583.2 ps for the top's
 registers and 597.5 ps for the partitions', by flat timing). Flat timing
-checks the whole path with the built tree.
+checks the whole path with the built tree. It takes the block's reference
+over every register, the partitions' among them, where the top's own timing
+sees only the top's registers; in the final revision of run r16 the two
+references stood 7.1 ps apart at SS, so that an input met at the top by
+6.1 ps missed flat timing by 1.0 ps. The top's post-route ECO therefore aims
+its setup repair 10 ps above zero (run r17).
 
 The partition's timing views carry no OCV, because the timing-model writer
 leaves the derates out, and flat timing read partition inputs about 10 ps worse

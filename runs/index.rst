@@ -220,3 +220,13 @@ where the stage has no global or detailed route.
      - 0 after each ECO route (partition base at iteration 8, top final at 4)
      - 3,909 um2 (partition base cells)
      - ``r16_route_eco_clock.rst``
+   * - r17
+     - top, base and final
+     - post-route ECO in two rounds (final top's second round; base top from its tree); sign-off of both tops, flat timing, release bars
+     - top base +9.5 ps, final +10.2 ps (sign-off); flat timing base +0.1 ps, final +6.1 ps
+     -
+     - top base +4.4 ps, final +3.6 ps at FF (sign-off)
+     - 0
+     - 0 after each ECO route (base top at iteration 5, final top's second round at 5)
+     - 4,007 um2 (base top's own cells)
+     - ``r17_eco_rounds.rst``
