@@ -231,9 +231,10 @@ the results were the same as on the placed ones (``3_place``):
 
 All 256 bits of the partition's bus and all 1,024 bits through the four
 partitions had exactly two stages. Both broken copies of the bus failed as
-intended on the routed partition. On the routed final top of run r17 the
-same checks passed: all 40 chains shifted through (the longest, one of the
-top's own, 604 flops), and all 1,024 bits had exactly two stages. The broken copies of the chains
+intended on the routed partition. On the routed tops of both revisions in
+run r17 the same checks passed: all 40 chains shifted through (the final
+top's longest, one of the top's own, 604 flops), and all 1,024 bits had
+exactly two stages. The broken copies of the chains
 (``make scan-broken``, ``make scan-bypass``) were run on the placed
 netlists only. The simulation is two-state and has no
 delays, so it shows neither unknown values nor shift hold timing, and it uses
