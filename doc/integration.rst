@@ -191,9 +191,10 @@ modes give the same figures.
 The sources are sign-off's clock figures (``clock_arrival_clk_func_*_ns``
 and the port skew items of ``signoff run``), the clock report of the routed
 top (``make clock-report-top``), and flat timing of both levels
-(``make flat-timing``), all on the routed databases of run r15.
+(``make flat-timing``), on the routed databases of the run that each table
+names.
 
-Base revision (run r15):
+Base revision (run r17, after the post-route ECO):
 
 .. list-table::
    :header-rows: 1
@@ -206,24 +207,24 @@ Base revision (run r15):
      - Partition clock pins (clock report)
    * - SS
      - 547.2
-     - 24.5
-     - 556.9 to 620.9, mean 583.2
-     - 541.5 to 667.4
-     - 332.3 to 378.8
+     - 24.4
+     - 557.0 to 626.5, mean 583.0
+     - 562.6 to 651.3
+     - 353.3 to 379.2
    * - TT
-     - 421.7
-     - 16.0
-     - 432.5 to 480.4, mean 449.4
-     - 415.6 to 528.9
-     - 255.6 to 296.3
+     - 421.4
+     - 15.6
+     - 432.4 to 484.7, mean 449.0
+     - 434.4 to 514.2
+     - 274.5 to 296.5
    * - FF
-     - 350.9
-     - 11.2
-     - 361.5 to 399.7, mean 373.8
-     - 343.9 to 450.0
-     - 212.0 to 247.9
+     - 350.3
+     - 10.6
+     - 359.9 to 403.2, mean 373.2
+     - 358.8 to 435.4
+     - 226.9 to 248.1
 
-Final revision (run r16, after the post-route ECO):
+Final revision (run r17, after the post-route ECO's two rounds):
 
 .. list-table::
    :header-rows: 1
@@ -235,27 +236,28 @@ Final revision (run r16, after the post-route ECO):
      - Registers in the partitions (flat timing)
      - Partition clock pins (clock report)
    * - SS
-     - 585.5
-     - 41.6
-     - 571.5 to 661.8, mean 624.0
-     - 612.0 to 660.5
-     - 367.2 to 372.4
+     - 586.7
+     - 44.0
+     - 571.1 to 661.1, mean 625.4
+     - 611.4 to 659.9
+     - 366.7 to 371.9
    * - TT
-     - 449.5
-     - 27.0
-     - 443.5 to 507.6, mean 479.0
-     - 466.0 to 515.6
-     - 279.3 to 289.7
+     - 450.8
+     - 29.4
+     - 443.2 to 507.0, mean 480.6
+     - 465.6 to 515.2
+     - 278.9 to 289.3
    * - FF
-     - 372.3
-     - 17.7
-     - 371.6 to 419.1, mean 396.7
-     - 382.8 to 432.9
-     - 229.2 to 241.0
+     - 373.7
+     - 20.1
+     - 371.5 to 418.7, mean 398.3
+     - 382.5 to 432.5
+     - 228.8 to 240.6
 
-The weight-table macros arrive within the top registers' range (base 572.9
-to 588.3 ps at SS, final 623.9 to 634.9 ps). The port-register skew limit in
-functional mode is 44.4 ps, 5% of the period.
+The weight-table macros arrive within the top registers' range (base 578.0
+to 588.0 ps at SS, final 628.4 to 639.3 ps). The port-register skew limit in
+functional mode is 44.4 ps, 5% of the period; the final top's 44.0 ps at SS
+meets it by 0.4 ps.
 
 Every port budget counts from the clock's mean arrival at the block's port
 registers, not from the ``clk`` pin. Your clock tree must therefore deliver
@@ -589,9 +591,11 @@ the first estimate after the reload.
 What is not signed off
 ----------------------
 
-Both partitions pass sign-off (``SIGNOFF PASS``, run r16: base 28 checks,
-final 29). Neither top is signed off. The items below are open, each with
-its figure and the run that measured it.
+All four levels and revisions pass sign-off (``SIGNOFF PASS``): the
+partitions in run r16 (base 28 checks, final 29), the tops in run r17
+(29 checks each). Flat timing passes at every corner and mode in both
+revisions (run r17). ``signoff run --release`` passes on all four (run r16
+for the final partition, run r17 for the others). Open:
 
 .. list-table::
    :header-rows: 1
@@ -599,20 +603,18 @@ its figure and the run that measured it.
    * - Level, revision
      - Item
      - Figure
-   * - Top, final
-     - hold at FF on the scan input of ``u_loop_filter/integral_q[17]``, after
-       the post-route ECO
-     - -0.7 ps at FF on 1 endpoint, in both modes (sign-off, run r16); SS and TT met
-   * - Top, final
-     - flat timing (``make flat-timing``)
-     - setup -1.3 ps at SS (2 endpoints, ``cfg_data`` inputs), hold -0.7 ps at
-       FF (1), run r16
-   * - Top, base
-     - sign-off of the top rebuilt on the base partition's run r16 views
-     - not run in run r16; the top of run r15, built on the earlier partition, passed 27 checks with the levels check open
    * - Whole flow
-     - ``make signoff`` from a clean checkout, end to end
-     - not run
+     - ``make signoff`` from a clean checkout, end to end, within 5 h
+     - not run; about 6 h 35 min to 7 h 35 min a revision by the recorded
+       step times, with the two tops' routers taking turns (run r17)
+   * - Top, final
+     - port-register skew at SS
+     - 44.0 ps against 44.4 ps (met by 0.4 ps, run r17)
+   * - Top, base
+     - flat timing, setup at SS
+     - +0.1 ps on a ``cfg_data`` input (met; flat timing's port reference
+       arrives 9.4 ps after the top's own, 592.7 against 583.3 ps, and the
+       top's sign-off meets the path by 9.5 ps)
 
 Every timing figure on a path through a macro is an estimate, as noted under
 Hand-off files. The antenna check is reported as not applicable by sign-off

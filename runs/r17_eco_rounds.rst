@@ -132,3 +132,93 @@ in ``make signoff`` they now take turns on a lock (the Makefile's
 min, to the critical path. The time target therefore stays open with this
 projection; meeting it needs the top's router confined to the region of an
 ECO's changes, or fewer calls of it.
+
+Base top
+--------
+
+The base top was built again from its tree on the base partition's views of
+run r16 (the partition's run r16 database, views and GDS, signed off there,
+were kept as they were). The tree took 346 s and added 2,770 hold buffers,
+global route 530 s and 449 more. The detailed router was held at its start
+for 78 minutes while the final top's second ECO round routed, to stay inside
+memory, so its step time reads 9,838 s; the router itself took 82 minutes
+and was clean at iteration 4 (9,423 markers after iteration 0, 20.9 GB at
+its peak).
+
+The make that built it had read the Makefile before the ECO rounds, so it
+was stopped at the start of its finish step and the finish step was run
+again by ``make final-top REV=base`` with the committed Makefile, the
+partition's files held as they were (``-o``). Round 1 found hold -4.08 ps
+at FF and 38 slew violators (setup +15.02 ps at SS), added 168 cells (98 of
+them hold buffers) and made 14 resizes; its router went from 689 markers to
+none at iteration 5 (3,611 s) and the round took 3,851 s. Round 2 found
+nothing to repair and passed the database through in 95 s::
+
+   route eco: before: setup slow +15.02 ps, setup fast +186.36 ps, hold slow +0.98 ps, hold fast -4.08 ps, 38 max slew
+   route eco: after:  setup slow +15.06 ps, setup fast +186.37 ps, hold slow +13.90 ps, hold fast +4.42 ps
+
+Sign-off of both tops
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Final top, run r16
+     - Final top, run r17
+     - Base top, run r17
+   * - Setup at SS
+     - +5.8 ps
+     - +10.2 ps
+     - +9.5 ps
+   * - Hold at FF
+     - -0.74 ps on 1 endpoint
+     - +3.6 ps
+     - +4.4 ps
+   * - Clock pin slew at TT
+     - 48.7 ps
+     - 48.7 ps
+     - 47.3 ps
+   * - Port-register skew at SS
+     - 41.6 ps
+     - 44.0 ps (limit 44.4 ps)
+     - 24.4 ps
+   * - IR drop, worst rail
+     - 1.923%
+     - 1.923% (302.5 mW)
+     - 1.905% (300.2 mW)
+   * - Cells
+     - 27,056
+     - 27,066
+     - 27,128
+   * - Verdict
+     - SIGNOFF OPEN, 28 passed
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+
+Both ran with ``--record`` (``-j 8`` and ``-j 12``; 51 and 35 minutes), and
+their figures are in ``signoff.csv``. The final top's port skew grew by
+2.4 ps in the second round: its mean port arrival moved from 585.5 to
+586.7 ps and its earliest port register, ``u_tap_input/beat_data_q[284]``,
+now arrives at 542.6 ps.
+
+The project's checks on the two new top databases (``make flat-timing
+report-top scan-top sample-stages-top clock-report-top`` for each
+revision, and ``make compare-revisions LEVEL=top STAGE=6_final``):
+
+* Flat timing passes at every corner and mode in both revisions: final
+  setup +6.1 ps at SS and hold +3.5 ps at FF (from -1.3 and -0.7 ps in run
+  r16); base setup +0.1 ps at SS on a ``cfg_data`` input and hold +4.4 ps
+  at FF. In the base revision flat timing's port reference arrives 9.4 ps
+  after the top's own (592.7 against 583.3 ps at SS), and the top's
+  sign-off meets the path by 9.5 ps.
+* Scan shift through all 40 chains of both routed tops, and all 1,024
+  sample-bus bits through exactly two stages: pass.
+* Revision comparison of the routed tops: same die and core, rows, 2,932
+  pins, 6 macros, 42 power shapes and 10 track patterns: pass.
+* ``make handoff`` built both revisions' sets (32 files each, 176 s and
+  229 s).
+
+Release bars: ``signoff run --release`` gives SIGNOFF PASS on the final top
+(30 checks), the base top (30 checks) and the base partition (29 checks);
+the final partition passed them in run r16 (29 checks).

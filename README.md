@@ -23,10 +23,10 @@ is drawn the same way in `doc/images/foe_part_final_final.png`.*
 ![Top, base revision, routed](doc/images/foe_top_base_final.png)
 
 *The top `foe_top` (base revision), routed and finished after the post-route
-ECO (run r15), drawn the same way. The final revision's top after run r16's
-ECO is in `doc/images/foe_top_final_final.png`. The four partitions stand in a row along
-the north edge, and the strip below them holds the weight macros and the
-top's own logic.*
+ECO (run r17), drawn the same way. The final revision's top after run r17's
+ECO rounds is in `doc/images/foe_top_final_final.png`. The four partitions
+stand in a row along the north edge, and the strip below them holds the
+weight macros and the top's own logic.*
 
 The pictures after global route of run r13 (`doc/images/foe_part_base_grt.png`,
 `doc/images/foe_top_base_grt.png`) and of the routed metal of the earlier
@@ -35,61 +35,65 @@ outline (`doc/images/foe_part_base_routed.png`,
 
 ## Status
 
-**Both partitions are signed off (`SIGNOFF PASS`); neither top is.** Run
-r16 adds a clock repair to the post-route ECO (a tree branch net whose
-routed wire is over 35 ps is split, a register whose clock pin slew is over
-60 ps moves to the nearest leaf of its clock) and runs the ECO at the
-partition too. It closes the base partition's setup and port skew and the
-final top's clock slew, and leaves the final top 0.7 ps short of hold at FF
-on one path. The base top is being built again on the base partition's new
-views; that build was not finished and signed off in this pass.
+**Both levels of both revisions are signed off (`SIGNOFF PASS`), and flat
+timing passes at every corner and mode in both revisions.** The release bars
+(`signoff run --release`) pass on all four.
+Release 1.0 is not declared: `make signoff` has not been run from a clean
+checkout, and by the recorded step times it takes about 6 h 35 min to
+7 h 35 min a revision, over the 5 h aimed at for both (see What is open).
+`make handoff` built the hand-off set of each revision from its signed-off
+databases (32 files with a manifest each, run r17), and the two revisions
+compare equal in outline, rows, pins, macros and grid at both levels.
 
 | Level, revision | `signoff run` | Open |
 |---|---|---|
-| `foe_part` base | **SIGNOFF PASS** (run r16) | nothing |
-| `foe_part` final | **SIGNOFF PASS**, 29 checks passed (run r16, on the rewritten GDS of the unchanged database) | nothing |
-| `foe_top` final | SIGNOFF OPEN, 28 checks passed (run r16, recorded); only slack is open, on its pending row | hold -0.7 ps at FF on the scan input of `u_loop_filter/integral_q[17]` (1 endpoint) |
-| `foe_top` base | run r15: 27 checks passed, the levels check failed behind the base partition of that run; rebuilt in run r16 on the new partition views, not signed off | the rebuilt top's sign-off |
+| `foe_part` base | **SIGNOFF PASS**, 28 checks (run r16); `--release` SIGNOFF PASS, 29 checks (run r17) | nothing |
+| `foe_part` final | **SIGNOFF PASS**, 29 checks (run r16); `--release` SIGNOFF PASS, 29 checks (run r16) | nothing |
+| `foe_top` final | **SIGNOFF PASS**, 29 checks (run r17, recorded); `--release` SIGNOFF PASS, 30 checks (run r17) | nothing |
+| `foe_top` base | **SIGNOFF PASS**, 29 checks (run r17, recorded, on the base partition's run r16 views); `--release` SIGNOFF PASS, 30 checks (run r17) | nothing |
 
-Every miss is in `signoff/pending` with its figure and cause. Fixed at their
-cause in this pass (run r16):
+Fixed at their cause in this pass (run r17):
 
-- Base partition setup on `tap_data`, -69.0 ps to +10.4 ps: the post-route
-  ECO now runs at the partition, and its setup repair aims 25 ps above zero,
-  since its estimate of the nets that it reroutes read 18 ps better than
-  their extraction in a first pass (+0.9 ps against -17.2 ps).
-- Base partition port skew, 46.9 ps to 34.3 ps (limit 44.4 ps): one branch
-  net of the tree had been routed round a detour of about 65 um to its far
-  leaves, where 25 um would do, so its wire took 43.4 ps against 4 to 16 ps
-  on its seven siblings. The ECO splits such a net in two with a copy of its
-  driver, and routes both halves again.
-- Final top clock slew, 74.9 ps to under 60 ps: the tree builder had put
-  three registers 117 um from their leaf buffer; the ECO moves them to the
-  leaf beside them. The ECO's hold repair took the final top's hold from
-  -28.5 ps at SS and -15.1 ps at FF to +2.1 ps and -0.7 ps.
-- Two faults of the ECO: a buffer removal during setup repair stopped the
-  incremental global router (GRT-0703), and a database passed through
-  unchanged left the routing repair without its router report.
+- Final top hold at FF, -0.74 ps to +3.6 ps: the post-route ECO's hold
+  repair had credited a new hold buffer with at least 27.1 ps (its estimate
+  of the buffer's two new nets) where the extraction gives 14.4 ps. The ECO
+  now runs in rounds, each in a session of its own on the one before's
+  database (`ECO_ROUNDS` = 2), so that a second round repairs on the
+  extraction of the first; on the final top it added 10 hold buffers.
+- Final flat timing, setup -1.3 ps to +6.1 ps at SS: the port budgets count
+  from the mean clock arrival at the registers, which flat timing takes over
+  the partitions' registers too (reference 630.1 ps at SS) and the top's
+  sign-off over its own only (623.0 ps). The top's ECO now aims its setup
+  repair 10 ps above zero.
+- `make signoff` builds the revisions side by side, and a top's router
+  peaks at up to 25.5 GB of the machine's 47: the two tops' routers now take
+  turns on a lock. The partition views' content sum differed from itself on
+  every run, which wrote the views again each time; it no longer does.
 
-The figures below come from the runs they name, recorded in `runs/`. Run r16
-ran the partitions' ECO on the flow of commit `95d10ad` and the final top's
-ECO on that of commit `00466b9` (the two differ only in the partition's ECO
-setup margin), and its sign-off runs on the sign-off configuration of commit
-`67d24cd`. Figures marked r15 come from the flow of commit `7d012b4`.
+The figures below come from the runs they name, recorded in `runs/`. Run r17
+ran the final top's second ECO round and finish on the flow of commit
+`2350b55` (its first round is run r16's, on the flow of commit `00466b9`,
+which at the top is the same round), and the base top's tree, routes, ECO
+and finish on the flow of commit `b5e0b6f` (its tree, global and detailed
+route were started on commit `6bc0621`, whose steps up to the route are the
+same). The final top's sign-off ran on the tree of commit `61802d4` and the
+base top's on that of commit `f8cf051`. Run r16 ran the partitions' ECO
+on the flow of commit `95d10ad`. Figures marked r15 come from the flow of
+commit `7d012b4`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 888 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | partition base +10.4 ps, final +44.9 ps; top final +5.8 ps (sign-off, routed, extracted); top base +10.8 ps on the earlier partition (r15); flat timing final -1.3 ps at SS on 2 `cfg_data` inputs, base +0.3 ps (r15) | r16, r15 |
-| Hold at FF, 8 ps uncertainty | partition base +10.2 ps, final +3.5 ps; top final -0.7 ps on 1 endpoint after the post-route ECO (from -15.1 ps, and -28.5 ps at SS to met) (sign-off); top base +2.9 ps (r15); flat timing final -0.7 ps, base +2.9 ps (r15) | r16, r15 |
-| Clock pin slew at most 60 ps at TT; port registers within 44.4 ps of their mean | partition base 34.3 ps skew (was 46.9); top final slew 48.7 ps (was 74.9), skew 41.6 ps | r16 |
+| Core clock 888 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | partition base +10.4 ps, final +44.9 ps; top base +9.5 ps, final +10.2 ps (sign-off, routed, extracted); flat timing base +0.1 ps, final +6.1 ps at SS | r16, r17 |
+| Hold at FF, 8 ps uncertainty | partition base +10.2 ps, final +3.5 ps; top base +4.4 ps, final +3.6 ps (sign-off); flat timing base +4.4 ps, final +3.5 ps | r16, r17 |
+| Clock pin slew at most 60 ps at TT; port registers within 44.4 ps of their mean | partition base 34.3 ps skew; top base slew 47.3 ps, skew 24.4 ps; top final slew 48.7 ps, skew 44.0 ps | r16, r17 |
 | Pass at most 160 cycles, estimate at most 2,000 (four lanes) | 141 and 1,796 cycles | testbench `test=workload` |
-| About 22,000 cells a partition, 14,000 in the top (four lanes) | partition base 29,837 cells routed with 4,162 buffers and 2,897 scan flops (36% over the estimate with `LANES` = 4); final 31,457; top final 27,056 with 8,273 buffers | r16, r15 |
+| About 22,000 cells a partition, 14,000 in the top (four lanes) | partition base 29,837 cells routed with 4,162 buffers and 2,897 scan flops (36% over the estimate with `LANES` = 4); final 31,457; top base 27,128 with 8,347 buffers, final 27,066 with 8,283 | r16, r15, r17 |
 | Partition utilization 51% base, 55% final, on one outline (final database) | base 50.14%, final 54.66% on their routed databases | r16, r15 |
-| SLVT at most 35% of cells | partition base 24.6%, final 24.2%; top final 9.0% | r16, r15 |
-| Static IR drop: 0.75% in a partition, 2.25% in the top | partition base 0.380%, final 0.381% (worst rail); top final 1.923% with the partitions' power counted (302.5 mW); top base 1.903% (r15) | r16, r15 |
-| Sample bus through exactly two register stages | all 256 bits of both routed partitions (`make sample-stages`); all 1,024 bits of the routed final top (`make sample-stages-top`), and of the base top in r15 | r16, r15 |
-| Scan: every flop on one of 8 chains a level | partition base 8 chains of 362 or 363 flops, final 430 or 431, each ending in a port buffer, shifted through in simulation of both routed partitions; all 40 chains shifted through in simulation of the routed final top, and of the base top in r15 | r16, r15 |
-| Outline about 2.2:1, channels at most 12 um | 393.768 x 176.170 um (2.24:1), 6 um channels; the two revisions' routed partitions are equal in outline, pins, macros and grid (`make compare-revisions`, r16) | r16, r13 |
+| SLVT at most 35% of cells | partition base 24.6%, final 24.2%; top base 8.9%, final 9.0% | r16, r15, r17 |
+| Static IR drop: 0.75% in a partition, 2.25% in the top | partition base 0.380%, final 0.381% (worst rail); top base 1.905% (300.2 mW), final 1.923% (302.5 mW), the partitions' power counted | r16, r17 |
+| Sample bus through exactly two register stages | all 256 bits of both routed partitions (`make sample-stages`); all 1,024 bits of both routed tops (`make sample-stages-top`) | r16, r17 |
+| Scan: every flop on one of 8 chains a level | partition base 8 chains of 362 or 363 flops, final 430 or 431, each ending in a port buffer, shifted through in simulation of both routed partitions; all 40 chains shifted through in simulation of both routed tops | r16, r17 |
+| Outline about 2.2:1, channels at most 12 um | 393.768 x 176.170 um (2.24:1), 6 um channels; the two revisions are equal in outline, pins, macros and grid at both levels on their routed databases (`make compare-revisions`) | r16 (partition), r17 (top) |
 
 ## RTL freeze
 
@@ -105,28 +109,23 @@ catch a surviving reset mutant; the RTL did not change.
 
 ## What is open
 
-- Final top, hold at FF: -0.7 ps on one scan path
-  (`u_weight_table/pair_q[117]` into `u_loop_filter/integral_q[17]`), left
-  by the post-route ECO, which makes one repair pass; its estimate of the
-  rerouted hold buffers' nets differs from their extraction by more than
-  that. Flat timing of the final revision misses by the same 0.7 ps there,
-  and by 1.3 ps of setup at SS on two `cfg_data` inputs, which the top's
-  sign-off meets; that gap was not traced.
-- Release bars: `signoff run --release` passes on the final partition
-  (SIGNOFF PASS, 29 checks, run r16). It was not run on the other levels,
-  and release 1.0 is not declared, since neither top is signed off.
-- Base top: rebuilt from its tree on the base partition's run r16 views (a
-  clean route, and an ECO for hold -8.29 ps at FF whose router stood at 305
-  markers after its third iteration). Its finish and sign-off were not
-  complete, so the base top is not signed off; run r15's base top (27 checks passed, levels open) was built on the
-  earlier partition.
-- `make signoff` from a clean checkout has not been run end to end. The
-  longest chain in this pass was the base: partition ECO about 45 minutes,
-  then the top from its tree (CTS 7 min, global route 12 min, detailed route
-  about 85 min, ECO about 75 min), over the 5 h aimed at once the
-  partition's own route and the sign-off runs are added.
-- Hand-off views: `make handoff REV=final` built the final revision's set
-  in 322 s; the base set waits for the rebuilt base top.
+- `make signoff` from a clean checkout has not been run, and release 1.0
+  rests on such a run, so it is not declared. By the steps' recorded times
+  (run r17) one revision takes about 6 h 35 min to 7 h 35 min end to end,
+  over the 5 h aimed at for both: the top's detailed router goes over the
+  whole die in each call's first two iterations (26.6 and 18.6 minutes for
+  an ECO round of 10 new cells), a top makes three such calls (the route
+  and two ECO rounds; the second passes through in 95 s when the first
+  leaves nothing), and at up to 25.5 GB the two tops' routers cannot run
+  side by side, so they take turns. Meeting the aim needs the router
+  confined to an ECO's changes, or fewer calls of it.
+- The final top's port-register skew at SS is 44.0 ps against 44.4 ps, met
+  by 0.4 ps (run r17); the base top's flat-timing setup at SS is +0.1 ps.
+- The results of run r17 were finished on the committed flow, but not all in
+  one make run: the final top's first ECO round is run r16's (the flow of
+  commit `00466b9`, the same round at the top), and the base top's finish
+  step was started again with the committed Makefile after its route. A
+  clean `make signoff` would make them in one pass.
 
 ## Tools
 
@@ -146,12 +145,11 @@ make ci
 lock,design,bench,coverage` on each level and revision, the mutants of both
 revisions, the flow of the base partition through global placement with its
 own checks, `signoff run --early` on both levels, and the four-state reset
-check, and ends with `ci: N passed, M failed`. It passed in about 32
-minutes on commit `78f4448`, in a fresh clone with an empty `HOME`. The
-commits since change the post-route ECO and the finish step's settings, add
-the hand-off target and change documents and sign-off records; they have not
-been run in a fresh clone. The sign-off runs of run r16 passed the bench,
-coverage and mutant checks on both partitions and the final top.
+check, and ends with `ci: N passed, M failed`. It passed (12 of 12) on
+commit `2350b55` in a fresh clone with an empty `HOME`, in about 40 minutes
+beside the routing runs of run r17. The commits since add the top routers'
+lock to the Makefile, which the CI's flow (the partition through global
+placement) does not reach, and change records and documents.
 
 ## Building
 
@@ -170,7 +168,8 @@ coverage and mutant checks on both partitions and the final top.
 | `make flat-timing` | both levels' netlists and SPEF in one timer session, each corner and mode |
 | `make compare-revisions` | the two revisions' outlines, pins, macros and grid compared |
 | `make handoff REV=base` | the hand-off set of one revision from the routed databases, with a manifest, in `build/handoff/REV` (both revisions without `REV`) |
-| `make signoff` | both revisions of every level from a clean checkout to GDS (the revisions side by side), `signoff run` on each, and the project's own checks with the revision comparison on the routed databases (outside CI, some hours) |
+| `make signoff` | both revisions of every level from a clean checkout to GDS (the revisions side by side, their top routers taking turns), `signoff run` on each, and the project's own checks with the revision comparison on the routed databases (outside CI, some hours) |
+| `make final-top REV=base ECO_ROUNDS=1` | the finish step with one post-route ECO round instead of two |
 | `make final-top REV=base ROUTE_ECO_top=0` | the top's finish step without the post-route ECO, which runs by default at both levels (`ROUTE_ECO_part=0` leaves it out of the partition's) |
 
 The partition's flow runs on 4 threads and the top's on 8, and the detailed
