@@ -93,7 +93,11 @@ endef
 $(foreach rev,$(REVISIONS),$(eval $(call signoff_revision,$(rev))))
 
 # Checks that signoff does not make, on the routed databases and netlists:
-# each revision's own, then the comparison of the two
+# each revision's own, then the comparison of the two. The two revisions'
+# checks run side by side in make signoff, so each has its own scan work
+# folder, and the scan_en pulse check, which runs the partition's shift
+# simulation that scan-part builds, follows it in a make call of its own
+# (run r18 ran them in one folder and in one call, and both failed).
 signoff-checks: $(addprefix signoff-checks-,$(REVISIONS))
 	$(MAKE) --no-print-directory signoff-compare
 
@@ -108,7 +112,9 @@ $(addprefix signoff-checks-,$(REVISIONS)): signoff-checks-%: $(if $(filter signo
 	@$(call signoff_stamp,$*-checks-start)
 	$(NICE) $(MAKE) --no-print-directory REV=$* STAGE=6_final report-part
 	$(NICE) $(MAKE) --no-print-directory REV=$* STAGE=6_final report-top
-	$(NICE) $(MAKE) --no-print-directory REV=$* scan-part scan-top scan-broken sample-stages sample-stages-top scan-en-pulse
+	$(NICE) $(MAKE) --no-print-directory REV=$* SCAN_BUILD=$(CURDIR)/build/scan/$* \
+	  scan-part scan-top scan-broken sample-stages sample-stages-top
+	$(NICE) $(MAKE) --no-print-directory REV=$* SCAN_BUILD=$(CURDIR)/build/scan/$* scan-en-pulse
 	$(NICE) $(MAKE) --no-print-directory REV=$* clock-report-part clock-report-top flat-timing
 	@$(call signoff_stamp,$*-checks-end)
 
