@@ -358,6 +358,15 @@ ir-top: $(RESULTS_top)/$(STAGE).odb
 grt-trial-top: $(RESULTS_top)/3_place.odb
 	$(call orfs,top) run RUN_SCRIPT=$(SCRIPTS)/grt_trial.tcl RUN_LOG_NAME_STEM=grt_trial ODB=3_place.odb
 
+# Hold estimate probe on a routed top (flow/scripts/hold_probe.tcl, whose
+# HOLD_PROBE_* variables come from the environment): the worst hold
+# endpoints on the estimate after global route (HOLD_PROBE_MODE=grt) or on
+# an extraction of 5_route.odb (HOLD_PROBE_MODE=routed). It writes no
+# database. scripts/spef_compare.py compares the two parasitics by net.
+.PHONY: hold-probe-top
+hold-probe-top:
+	$(call orfs,top) run RUN_SCRIPT=$(SCRIPTS)/hold_probe.tcl RUN_LOG_NAME_STEM=hold_probe_$(HOLD_PROBE_MODE)
+
 # ==============================================================================
 # CI: the partition through global placement, its constraint, macro and
 # supply checks, then the floorplan checks
