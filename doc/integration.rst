@@ -194,7 +194,7 @@ top (``make clock-report-top``), and flat timing of both levels
 (``make flat-timing``), on the routed databases of the run that each table
 names.
 
-Base revision (run r17, after the post-route ECO):
+Base revision (run r18, after the post-route ECO):
 
 .. list-table::
    :header-rows: 1
@@ -206,25 +206,25 @@ Base revision (run r17, after the post-route ECO):
      - Registers in the partitions (flat timing)
      - Partition clock pins (clock report)
    * - SS
-     - 547.2
-     - 24.4
-     - 557.0 to 626.5, mean 583.0
-     - 562.6 to 651.3
-     - 353.3 to 379.2
+     - 546.0
+     - 27.5
+     - 548.5 to 620.8, mean 581.9
+     - 555.7 to 640.4
+     - 346.4 to 368.3
    * - TT
-     - 421.4
-     - 15.6
-     - 432.4 to 484.7, mean 449.0
-     - 434.4 to 514.2
-     - 274.5 to 296.5
+     - 421.1
+     - 18.1
+     - 424.5 to 484.6, mean 448.8
+     - 432.1 to 504.4
+     - 272.2 to 286.8
    * - FF
-     - 350.3
-     - 10.6
-     - 359.9 to 403.2, mean 373.2
-     - 358.8 to 435.4
-     - 226.9 to 248.1
+     - 350.5
+     - 12.8
+     - 354.5 to 406.6, mean 373.5
+     - 358.9 to 426.3
+     - 227.0 to 239.0
 
-Final revision (run r17, after the post-route ECO's two rounds):
+Final revision (run r18, after the post-route ECO):
 
 .. list-table::
    :header-rows: 1
@@ -236,28 +236,28 @@ Final revision (run r17, after the post-route ECO's two rounds):
      - Registers in the partitions (flat timing)
      - Partition clock pins (clock report)
    * - SS
-     - 586.7
-     - 44.0
-     - 571.1 to 661.1, mean 625.4
-     - 611.4 to 659.9
-     - 366.7 to 371.9
+     - 587.9
+     - 23.4
+     - 595.3 to 663.3, mean 626.1
+     - 611.8 to 685.0
+     - 366.1 to 395.1
    * - TT
-     - 450.8
-     - 29.4
-     - 443.2 to 507.0, mean 480.6
-     - 465.6 to 515.2
-     - 278.9 to 289.3
+     - 452.4
+     - 16.9
+     - 458.6 to 501.6, mean 481.8
+     - 476.1 to 543.0
+     - 288.5 to 315.3
    * - FF
-     - 373.7
-     - 20.1
-     - 371.5 to 418.7, mean 398.3
-     - 382.5 to 432.5
-     - 228.8 to 240.6
+     - 375.8
+     - 13.0
+     - 381.1 to 417.8, mean 400.2
+     - 395.2 to 461.4
+     - 241.6 to 268.0
 
-The weight-table macros arrive within the top registers' range (base 578.0
-to 588.0 ps at SS, final 628.4 to 639.3 ps). The port-register skew limit in
-functional mode is 44.4 ps, 5% of the period; the final top's 44.0 ps at SS
-meets it by 0.4 ps.
+The weight-table macros arrive within the top registers' range (base 569.7
+to 585.3 ps at SS, final 623.0 to 627.9 ps). The port-register skew limit in
+functional mode is 44.4 ps, 5% of the period; the tops meet it with 27.5 ps
+(base) and 23.4 ps (final) at SS.
 
 Every port budget counts from the clock's mean arrival at the block's port
 registers, not from the ``clk`` pin. Your clock tree must therefore deliver
@@ -591,11 +591,12 @@ the first estimate after the reload.
 What is not signed off
 ----------------------
 
-All four levels and revisions pass sign-off (``SIGNOFF PASS``): the
-partitions in run r16 (base 28 checks, final 29), the tops in run r17
-(29 checks each). Flat timing passes at every corner and mode in both
-revisions (run r17). ``signoff run --release`` passes on all four (run r16
-for the final partition, run r17 for the others). Open:
+All four levels and revisions pass sign-off (``SIGNOFF PASS``) in the
+release run r18 (``make signoff`` from a clean checkout: 29 checks for
+each partition, 29 for each top), and ``signoff run --release`` passes on
+all four of its databases (29, 29, 30 and 30 checks). The project's own
+checks pass on them, scan, sample-bus stages, clock reports and the
+revision comparison at both levels, with one exception. Open:
 
 .. list-table::
    :header-rows: 1
@@ -603,20 +604,24 @@ for the final partition, run r17 for the others). Open:
    * - Level, revision
      - Item
      - Figure
+   * - Both levels, final
+     - flat timing (both netlists and SPEF in one timer session), setup at
+       SS and hold at FF
+     - setup -5.2 ps on 1 endpoint (``cfg_data[9]`` into
+       ``u_cfg_queue/entry_q[73]``; the top's sign-off meets it by 9.74 ps,
+       and flat timing's port reference arrives 15.0 ps after the top's
+       own); hold -1.1 ps on 1 (``u_part_bus/g_part[0].wdata_q[7]`` into
+       ``u_part0/u_regs/wdata_q[7]``). Every other corner and mode passes,
+       and the base revision passes at all (setup +8.3 ps, hold +4.1 ps)
    * - Whole flow
-     - ``make signoff`` from a clean checkout, end to end, within 5 h
-     - not finished; the clean run of commit ``bc44981`` signed off both
-       partitions at 1 h 52 min and 2 h 03 min, with figures equal to run
-       r16's, and puts a whole run at over 6 h, the two tops' routers taking
-       turns (run r18)
-   * - Top, final
-     - port-register skew at SS
-     - 44.0 ps against 44.4 ps (met by 0.4 ps, run r17)
-   * - Top, base
-     - flat timing, setup at SS
-     - +0.1 ps on a ``cfg_data`` input (met; flat timing's port reference
-       arrives 9.4 ps after the top's own, 592.7 against 583.3 ps, and the
-       top's sign-off meets the path by 9.5 ps)
+     - ``make signoff`` from a clean checkout within 5 h
+     - about 7 h 10 min counted without the stop that split run r18 in two;
+       the two tops' routers take turns, and each top needs one
+       post-route ECO round for hold (run r19 traces its cause)
+
+An integrator who times the final revision flat should expect those two
+paths; the budgets in this note hold for the top as its own sign-off sees
+it, against the mean clock arrival at the top's own registers.
 
 Every timing figure on a path through a macro is an estimate, as noted under
 Hand-off files. The antenna check is reported as not applicable by sign-off

@@ -232,11 +232,21 @@ where the stage has no global or detailed route.
      - ``r17_eco_rounds.rst``
    * - r18
      - both levels, base and final
-     - router probes on the routed final top; ``make signoff`` as a pipeline; ``make signoff`` from a clean clone of commit ``bc44981`` (partitions signed off, tops in their ECO at the record's writing)
-     - partition base +10.4 ps, final +44.9 ps (sign-off, equal to r16)
+     - router probes on the routed final top; ``make signoff`` as a pipeline; ``make signoff`` from a clean clone of commit ``bc44981``, in two parts around a machine stop, every sign-off and the checks (the release run)
+     - partition base +10.4 ps, final +44.9 ps; top base +16.6 ps, final +9.7 ps (sign-off); flat timing base +8.3 ps, final -5.2 ps
      -
-     - partition base +10.2 ps, final +3.5 ps (sign-off, equal to r16); final top -11.8 ps at FF after its route, before its ECO
+     - partition base +10.2 ps, final +3.5 ps; top base +4.1 ps, final +3.1 ps (sign-off); flat timing base +4.1 ps, final -1.1 ps
      - 0
-     - 0 after each route (final top at iteration 4)
+     - 0 after each route and ECO route
      - 3,909 um2 (partition base cells)
      - ``r18_signoff_time.rst``
+   * - r19
+     - top, final
+     - hold probe on run r18's databases: the estimate after global route against the extraction
+     - +10.10 ps (estimate after global route, SS)
+     -
+     - +2.46 ps at FF on the estimate, -11.78 ps on the extraction
+     -
+     -
+     -
+     - ``r19_hold_estimate.rst``

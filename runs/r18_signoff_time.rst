@@ -174,7 +174,8 @@ clean checkout and beside other work.
 
 At 18:51 the final top's first ECO round took the lock. On the routed top
 it found hold -20.74 ps at SS and -11.78 ps at FF (158 endpoints under the
-12 ps margin, the worst on scan inputs of ``u_tap_input``), 12 slew
+12 ps margin, the worst on ``tap_data`` inputs into ``u_tap_input``; run
+r19 traces them), 12 slew
 violators and two clock pins of ``u_bisection`` at 71.7 and 71.6 ps over
 the 60 ps limit, on a leaf that routing had stretched; it moved those two
 to the next leaf and added 174 cells, among them the 55 hold buffers and
@@ -195,33 +196,185 @@ cells with 9 resizes before its router started::
    route eco: before: setup slow +26.32 ps, setup fast +194.73 ps, hold slow +3.03 ps, hold fast -15.01 ps, 1 max slew
 
 Meanwhile the final top's second round, which has nothing to repair,
-waits for the lock behind it, since the lock covers a whole ECO session.
-This record was written then, with the run going on: the tops' finish and
-sign-off and the project's checks had not run.
+waited for the lock behind it, since the lock covers a whole ECO session.
+
+The stop, and the run's second part
+-----------------------------------
+
+At 19:43, 4 h 42 min into the run, a stop of the machine ended every job,
+the base top's first ECO round among them (its router in iteration 0).
+The same ``make signoff`` was started again in the same clone and build
+folder at 20:14:16, as ``make signoff SIGNOFF_RECORD=1``, with the clone
+fast-forwarded to commit ``027b245``. The commits between change
+``mk/signoff.mk`` (the checks' order, ``SIGNOFF_RECORD``), a router probe,
+documents and records, and no input of a build step: make found every
+finished step's content sum unchanged and redid none (each revision's
+partition and top placement parts ended within 13 s of the start). It ran
+the tops' finish steps from their start, every sign-off, and the checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (second part of the run)
+     - Base
+     - Final
+   * - Partition sign-off (``-j 4``, beside the tops' ECO rounds)
+     - 20:14:29 to 20:56:23, **SIGNOFF PASS**, 28 passed and the record
+       check not applicable under ``--record``; figures equal to run r16's
+     - 20:14:29 to 20:57:23, the same
+   * - Top ECO round 1 (14 threads, on the lock)
+     - 20:14 to 21:08, 3,216 s (router 3,012 s, beside both partitions'
+       sign-offs, peak 24.8 GB): hold at FF -15.01 to +4.14 ps, 223 cells
+     - 21:08 to 21:54, 2,777 s (router 2,616 s, peak 25.4 GB): every
+       figure as in the first part, to the hundredth
+   * - Top ECO round 2
+     - 90 s, passed through
+     - 108 s, passed through
+   * - Top routing repair (nothing to repair), report, GDS; top built
+     - 22:04:36 (step 6,604 s)
+     - 22:05:10 (step 6,637 s)
+   * - Top sign-off (``-j 8``, side by side)
+     - 22:04:37 to 22:58:18, **SIGNOFF PASS**, 29 passed
+     - 22:05:10 to 22:59:52, **SIGNOFF PASS**, 29 passed
+   * - The project's checks (``nice``)
+     - 22:58:18, failed at the scan checks
+     - 22:59:52, failed at the scan checks
+
+The tops' sign-off figures, recorded in ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top, base
+     - Top, final
+   * - Setup WNS, SS (func)
+     - +16.56 ps
+     - +9.74 ps
+   * - Hold WNS, FF
+     - +4.14 ps
+     - +3.09 ps
+   * - Port-register skew (limit 44.4 ps)
+     - 27.5 ps
+     - 23.4 ps
+   * - Clock pin slew (limit 60 ps)
+     - 50.0 ps
+     - 39.3 ps
+   * - Static IR drop (limit 2.25%)
+     - 1.905%
+     - 1.923%
+   * - Power
+     - 300.1 mW
+     - 302.5 mW
+   * - Cells; cell area
+     - 27,056; 3,912.60 um2
+     - 27,227; 3,928.60 um2
+   * - Wire
+     - 441,700 um
+     - 440,036 um
+
+Against run r17 the base top's setup rose from +9.5 to +16.6 ps and the
+final top's port-register skew fell from 44.0 to 23.4 ps, the early views
+and the 14-thread router having moved the placement and routes a little.
+
+The checks failed on two faults of their own orchestration, met here for
+the first time: the two revisions' checks ran side by side with one scan
+work folder between them, and the ``scan_en`` pulse check, which runs the
+partition's shift simulation that ``scan-part`` builds, was started in the
+same make call beside that build (base: "run make scan-part first"; final:
+the simulation was being rebuilt under it). Each revision's checks now
+have their own work folder and the pulse check a make call after the build
+(commit ``fc072e7``, which changes ``mk/signoff.mk`` only). Since a failed
+recipe line stops its revision's checks, the clock reports and flat timing
+had not run, nor the revision comparison. ``make -j2 signoff-checks`` then
+ran every check of both revisions on the run's routed databases (23:19 to
+23:50, beside the release runs below), and ``make signoff-compare`` the
+comparison:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - Final
+   * - ``make report-part``, ``report-top``: utilization, SLVT share
+     - partition 50.14%, SLVT 24.6%; top SLVT 8.9%
+     - partition 54.66%, SLVT 24.2%; top SLVT 8.9%
+   * - ``make scan-part``, ``scan-top``, ``scan-broken``, ``scan-en-pulse``
+     - pass: 8 chains of the partition and 40 of the top shifted through;
+       the tied chain and the one-cycle ``scan_en`` pulse fail as they must
+     - pass, the same
+   * - ``make sample-stages``, ``sample-stages-top``
+     - pass: all 256 bits of the partition and 1,024 of the top through
+       exactly two stages; the two cut copies fail as they must
+     - pass, the same
+   * - ``make clock-report-part``, ``clock-report-top``
+     - written (top registers 548.5 to 620.8 ps at SS, partition clock
+       pins 346.4 to 368.3 ps)
+     - written (595.3 to 663.3 ps, 366.1 to 395.1 ps)
+   * - ``make flat-timing``, six corners and modes
+     - **pass**: setup +8.3 ps at SS, hold +4.1 ps at FF
+     - **fail**: setup -5.2 ps at SS on 1 endpoint, hold -1.1 ps at FF on
+       1 (func and shift); every other corner and mode passes
+   * - ``make compare-revisions``, both levels, and its four bad copies
+     - pass: outline, rows, pins, macros, grid and tracks equal at both
+       levels; the moved pin, macro and strap and the missing database
+       are caught
+     -
+
+Flat timing of the final revision misses on two paths, listed in
+``signoff/pending``:
+
+- Setup, ``cfg_data[9]`` into ``u_cfg_queue/entry_q[73]`` through three
+  hold buffers: the top's sign-off meets the same path by 9.74 ps (its worst
+  setup endpoint). Flat timing counts the port budgets from a reference
+  near the mean clock arrival over the partitions' registers too, which
+  arrives 15.0 ps after the top's own reference (642.2 against 627.2 ps at
+  SS); the top's ECO aims its setup 10 ps above zero for this gap, which run
+  r17 had measured at 7.1 ps.
+- Hold, ``u_part_bus/g_part[0].wdata_q[7]`` (clock at 345.3 ps, early,
+  at FF) into ``u_part0/u_regs/wdata_q[7]`` (458.8 ps, late), through two
+  hold buffers inside the partition: the partition's views leave less hold
+  margin on that input than flat timing needs. Not traced further.
+
+Run r17's final revision passed flat timing (+6.1 and +3.5 ps); both misses
+came with this run's changed top flow (early views, 14-thread router), which
+moved the final top's placement and routes.
+
+The release bars (``signoff run --release``, one ``--out`` each, partitions
+at ``-j 3`` from 21:55, tops at ``-j 6`` from 23:00) on the run's databases:
+**SIGNOFF PASS** on all four, 29 checks for each partition and 30 for each
+top.
+
+``make handoff`` then built both revisions' hand-off sets from the run's
+routed databases (32 files and a manifest each, 126 s and 134 s; the
+manifests name commit ``fc072e7`` and the one file that the tree had
+changed, ``runs/signoff.csv``, which the sign-offs' ``--record`` rewrote).
 
 Where the time goes
 -------------------
 
-From the clean run, a whole ``make signoff`` takes about 6 h 30 min to
-7 h: the partitions are built at 1 h 52 min and 2 h 03 min, the first top's
-router takes the lock at 2 h 08 min, and from then on the four top router
-calls (routes of 57 and 43 minutes, the final top's ECO round of 48
-minutes and the base top's, not finished here, likely about as long) hold
-it one after the other until about 5 h 25 min; the last top's finish,
-sign-off (about 50 minutes at ``-j 8``) and the checks follow. Two steps
-would cut it:
+No part of the run ran twice except the base top's first ECO round, which
+the stop cut short, the final top's first round, which the second part
+began again from its start, and the partitions' sign-offs. Counting each
+part once, an unbroken run would have taken about 7 h 10 min: 4 h 38 min to
+the start of the base top's first round (19:40), 54 minutes for that round,
+about 12 minutes for the second rounds, the routing repair and the GDS,
+54 minutes for the top sign-offs and about 33 minutes for the checks and
+the comparison. That is over the 5 h aimed at by about 2 h. From 2 h 08 min
+on, the four top router calls hold the lock one after the other: the routes
+(57 and 43 minutes) and the ECO rounds (46 to 54 minutes each).
 
-- The tops' ECO rounds, about 1 h 30 min of the locked time, come from a
-  gap between the estimate at global route and the extraction: the repair
-  at global route met its 12 ps hold margin on the final top (its report's
-  last line: +12.001 ps on a scan input of ``u_tap_input``), and the
-  extraction of the routed top reads -11.78 ps at FF on the same kind of
-  path. Run r17 found the repair crediting a new hold buffer with 27.1 ps
-  where the extraction gives 14.4 ps. Closing that estimate at its cause
-  would let the tops' ECO pass through, as the partitions' did.
-- A round with nothing to repair waits for the lock, since the lock covers
-  its whole session; taking the lock only for the rounds that route would
-  free the last top's finish up to an ECO round earlier.
+- The tops' ECO rounds come from hold misses that the repair after global
+  route cannot see: run r19 finds the gap in the estimate of lone wires'
+  capacitance on the ``tap_data`` input paths (the route's lengths agree
+  with the global route's within 3%, their capacitance per um does not),
+  and a lower estimate for the hold repair that would have seen every miss
+  of this run. With the tops' ECO passing through, as the partitions' does,
+  a whole run would take about 5 h 30 min.
+- A round with nothing to repair holds the lock for its whole session; here
+  the second rounds took only 90 and 108 s, so taking the lock only for
+  the rounds that route would save little.
 
 The partitions' routes (57 and 79 minutes, side by side) and the tops'
 routes at 14 threads are already at this machine's pace.

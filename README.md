@@ -13,7 +13,8 @@ final revision adds a 512-bit bin-exclusion mask in each partition.
 ![Partition, base revision, routed](doc/images/foe_part_base_final.png)
 
 *The partition `foe_part` (base revision) on the frozen outline, routed and
-finished after the post-route ECO (run r16), drawn from its final database by
+finished after the post-route ECO (run r16; the release run r18 rebuilt the
+same database byte for byte), drawn from its final database by
 `scripts/layout_picture.py`. Cells are coloured by unit, the four averaging
 macros are outlined at the west and east edges, buffers, taps and fill are
 light grey, and the pins are red. The two sample-bus stages sit in the narrow
@@ -23,8 +24,8 @@ is drawn the same way in `doc/images/foe_part_final_final.png`.*
 ![Top, base revision, routed](doc/images/foe_top_base_final.png)
 
 *The top `foe_top` (base revision), routed and finished after the post-route
-ECO (run r17), drawn the same way. The final revision's top after run r17's
-ECO rounds is in `doc/images/foe_top_final_final.png`. The four partitions
+ECO in the release run r18, drawn the same way. The final revision's top
+from the same run is in `doc/images/foe_top_final_final.png`. The four partitions
 stand in a row along the north edge, and the strip below them holds the
 weight macros and the top's own logic.*
 
@@ -35,30 +36,48 @@ outline (`doc/images/foe_part_base_routed.png`,
 
 ## Status
 
-**Both levels of both revisions are signed off (`SIGNOFF PASS`), and flat
-timing passes at every corner and mode in both revisions.** The release bars
-(`signoff run --release`) pass on all four.
-Release 1.0 is not declared: it rests on a `make signoff` run from a clean
-checkout, and none has finished yet. One ran from a clean clone of commit
-`bc44981` (run r18, started 15:01 UTC): both partitions signed off in it
-(`SIGNOFF PASS`, 29 checks each) with every figure equal to run r16's, at
-1 h 52 min (final) and 2 h 03 min (base) into the run, and the tops were in
-their post-route ECO when this commit was made: the final top's first
-round left it clean on its extraction (setup +15.41 ps at SS, hold +3.09 ps
-at FF), and the base top's (hold -15.01 ps at FF before it) was routing. By this run's times `make signoff`
-takes about 6 h 30 min to 7 h, over the 5 h aimed at (see What is open).
-`make handoff` built the hand-off set of each revision from its signed-off
-databases (32 files with a manifest each, run r17), and the two revisions
-compare equal in outline, rows, pins, macros and grid at both levels.
+**Release 1.0 is commit `fc072e7`.** Both levels of both revisions are
+signed off (`SIGNOFF PASS`) in the `make signoff` of run r18 from a clean
+checkout, and the project's own checks pass on the run's routed databases
+(scan shift through every chain, the sample bus's two stages, utilization
+and SLVT share, clock reports, flat timing of the base revision, and the
+revision comparison at both levels) except flat timing of the final
+revision, which misses setup by 5.2 ps at SS and hold by 1.1 ps at FF,
+each on one endpoint (What is open). The release bars (`signoff run --release`) pass
+on all four of that run's databases (29, 29, 30 and 30 checks).
 
-| Level, revision | `signoff run` | Open |
-|---|---|---|
-| `foe_part` base | **SIGNOFF PASS**, 28 checks (run r16); `--release` SIGNOFF PASS, 29 checks (run r17); **SIGNOFF PASS**, 29 checks, in the clean `make signoff` of commit `bc44981` (run r18) | nothing |
-| `foe_part` final | **SIGNOFF PASS**, 29 checks (run r16); `--release` SIGNOFF PASS, 29 checks (run r16); **SIGNOFF PASS**, 29 checks, in the clean `make signoff` of commit `bc44981` (run r18) | nothing |
-| `foe_top` final | **SIGNOFF PASS**, 29 checks (run r17, recorded); `--release` SIGNOFF PASS, 30 checks (run r17) | nothing |
-| `foe_top` base | **SIGNOFF PASS**, 29 checks (run r17, recorded, on the base partition's run r16 views); `--release` SIGNOFF PASS, 30 checks (run r17) | nothing |
+Run r18 started `make signoff` in a clean clone of commit `bc44981` with an
+empty `build/` (15:01 UTC) and ran in two parts: a stop of the machine cut
+it at 4 h 42 min, in the base top's first post-route ECO round, and `make
+signoff SIGNOFF_RECORD=1` went on in the same tree, fast-forwarded to
+commit `027b245`, whose commits change no input of a build step (make found
+every finished step's content sum unchanged and redid none). The second
+part ran the tops' finish from its start, every sign-off and the checks.
+The checks stopped on two faults of their own orchestration (the two
+revisions' scan checks in one work folder, and the `scan_en` pulse check
+started beside the simulation build it reuses), fixed in commit `fc072e7`,
+which changes `mk/signoff.mk` only; `make signoff-checks` then ran every
+check and the revision comparison on the run's databases. The build steps
+of `bc44981`, `027b245` and `fc072e7` are the same, and the commits after
+`fc072e7` add records, documents and a probe that no build step reads.
+`make handoff` built both revisions' hand-off sets from the run's routed
+databases (32 files and a manifest each).
 
-Changed in this pass (run r18), for the time of `make signoff`:
+| Level, revision | `make signoff` of run r18 | `--release` on run r18's databases | Open |
+|---|---|---|---|
+| `foe_part` base | **SIGNOFF PASS**, 29 checks in the first part; 28 and the record check (not applicable under `--record`) in the second; figures equal to run r16's | **SIGNOFF PASS**, 29 checks | nothing |
+| `foe_part` final | **SIGNOFF PASS**, the same | **SIGNOFF PASS**, 29 checks | flat timing of the final revision, both levels together (What is open) |
+| `foe_top` base | **SIGNOFF PASS**, 29 checks and the record check (not applicable under `--record`) | **SIGNOFF PASS**, 30 checks | nothing |
+| `foe_top` final | **SIGNOFF PASS**, the same | **SIGNOFF PASS**, 30 checks | flat timing of the final revision, both levels together (What is open) |
+
+What the release misses: flat timing of the final revision, by 5.2 ps of
+setup at SS on one `cfg_data` input path and 1.1 ps of hold at FF on one
+path into partition 0 (the sign-offs of both its levels pass, and so does
+the base revision's flat timing); and the time of `make signoff`, about
+7 h 10 min from a clean checkout counted without the stop, against the 5 h
+aimed at (What is open).
+
+Changed in runs r18 and r19, for the time of `make signoff`:
 
 - `make signoff` is a pipeline per revision, the two side by side: the
   top's floorplan and placement run while its partition routes, on early
@@ -69,13 +88,22 @@ Changed in this pass (run r18), for the time of `make signoff`:
   partitions' routes.
 - The top's router takes 14 threads while it holds the lock: the final top
   routed in 53.5 minutes beside other work and the base top in 40.9 alone,
-  against 74 and 82 at 8 threads (run r17), and an ECO round's first
-  iteration took 12 minutes against 27 to 29. Measured on the
-  routed top, the router's memory follows the work units it has gone
-  through and not its threads (11.1 GB after 442 units at 4 threads, 11.5 GB
-  after 435 at 8), so the two tops' routers still cannot run side by side.
+  against 74 and 82 at 8 threads (run r17). Measured on the routed top, the
+  router's memory follows the work units it has gone through and not its
+  threads (11.1 GB after 442 units at 4 threads, 11.5 GB after 435 at 8),
+  so the two tops' routers still cannot run side by side.
 - A clean parallel make stopped at the partition's floorplan, whose
-  `1_synth.sdc` input had no rule; it has one now.
+  `1_synth.sdc` input had no rule; it has one now. The checks' two faults
+  above are fixed (commit `fc072e7`).
+- Run r19 traced the tops' post-route hold misses, which cost each top an
+  ECO round of 46 to 54 minutes on the router's lock, to the estimate after
+  global route: the routes are as long as it says, but a lone wire's
+  capacitance in the extraction is about 0.6 of a crowded one's, and the
+  top's layer setup, fitted to its long bus nets for setup and slew, gives
+  the worst hold path's two nets 15.2 and 39.1 fF where the extraction
+  gives 9.0 and 21.7 fF. The data path is 23.5 ps faster than the repair
+  saw, the whole gap. An estimate at 0.7 of that capacitance flags every
+  endpoint that misses on the extraction. No flow file was changed.
 
 Fixed at their cause in run r17:
 
@@ -95,32 +123,24 @@ Fixed at their cause in run r17:
   turns on a lock. The partition views' content sum differed from itself on
   every run, which wrote the views again each time; it no longer does.
 
-The figures below come from the runs they name, recorded in `runs/`. The
-clean `make signoff` of commit `bc44981` (run r18) gave both partitions'
-sign-off figures equal to run r16's. Run r17
-ran the final top's second ECO round and finish on the flow of commit
-`2350b55` (its first round is run r16's, on the flow of commit `00466b9`,
-which at the top is the same round), and the base top's tree, routes, ECO
-and finish on the flow of commit `b5e0b6f` (its tree, global and detailed
-route were started on commit `6bc0621`, whose steps up to the route are the
-same). The final top's sign-off ran on the tree of commit `61802d4` and the
-base top's on that of commit `f8cf051`. Run r16 ran the partitions' ECO
-on the flow of commit `95d10ad`. Figures marked r15 come from the flow of
-commit `7d012b4`.
+The figures below come from run r18, the release run (`make signoff` of
+commit `bc44981`, finished on `027b245`, checks on `fc072e7`, the same build
+steps), unless they name another run; they are recorded in `runs/`. Both
+partitions came out of it with every sign-off figure equal to run r16's.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 888 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | partition base +10.4 ps, final +44.9 ps; top base +9.5 ps, final +10.2 ps (sign-off, routed, extracted); flat timing base +0.1 ps, final +6.1 ps at SS | r16, r17 |
-| Hold at FF, 8 ps uncertainty | partition base +10.2 ps, final +3.5 ps; top base +4.4 ps, final +3.6 ps (sign-off); flat timing base +4.4 ps, final +3.5 ps | r16, r17 |
-| Clock pin slew at most 60 ps at TT; port registers within 44.4 ps of their mean | partition base 34.3 ps skew; top base slew 47.3 ps, skew 24.4 ps; top final slew 48.7 ps, skew 44.0 ps | r16, r17 |
+| Core clock 888 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | partition base +10.4 ps, final +44.9 ps; top base +16.6 ps, final +9.7 ps (sign-off, routed, extracted); flat timing base +8.3 ps, final -5.2 ps on one endpoint (What is open) at SS | r18 |
+| Hold at FF, 8 ps uncertainty | partition base +10.2 ps, final +3.5 ps; top base +4.1 ps, final +3.1 ps (sign-off); flat timing base +4.1 ps, final -1.1 ps on one endpoint (What is open) | r18 |
+| Clock pin slew at most 60 ps at TT; port registers within 44.4 ps of their mean | partition base slew 24.2 ps, skew 34.3 ps; final 24.2 ps, 23.1 ps; top base slew 50.0 ps, skew 27.5 ps; top final slew 39.3 ps, skew 23.4 ps | r18 |
 | Pass at most 160 cycles, estimate at most 2,000 (four lanes) | 141 and 1,796 cycles | testbench `test=workload` |
-| About 22,000 cells a partition, 14,000 in the top (four lanes) | partition base 29,837 cells routed with 4,162 buffers and 2,897 scan flops (36% over the estimate with `LANES` = 4); final 31,457; top base 27,128 with 8,347 buffers, final 27,066 with 8,283 | r16, r15, r17 |
-| Partition utilization 51% base, 55% final, on one outline (final database) | base 50.14%, final 54.66% on their routed databases | r16, r15 |
-| SLVT at most 35% of cells | partition base 24.6%, final 24.2%; top base 8.9%, final 9.0% | r16, r15, r17 |
-| Static IR drop: 0.75% in a partition, 2.25% in the top | partition base 0.380%, final 0.381% (worst rail); top base 1.905% (300.2 mW), final 1.923% (302.5 mW), the partitions' power counted | r16, r17 |
-| Sample bus through exactly two register stages | all 256 bits of both routed partitions (`make sample-stages`); all 1,024 bits of both routed tops (`make sample-stages-top`) | r16, r17 |
-| Scan: every flop on one of 8 chains a level | partition base 8 chains of 362 or 363 flops, final 430 or 431, each ending in a port buffer, shifted through in simulation of both routed partitions; all 40 chains shifted through in simulation of both routed tops | r16, r17 |
-| Outline about 2.2:1, channels at most 12 um | 393.768 x 176.170 um (2.24:1), 6 um channels; the two revisions are equal in outline, pins, macros and grid at both levels on their routed databases (`make compare-revisions`) | r16 (partition), r17 (top) |
+| About 22,000 cells a partition, 14,000 in the top (four lanes) | partition base 29,837 cells routed with 4,162 buffers and 2,897 scan flops (36% over the estimate with `LANES` = 4); final 31,457 with 4,233 buffers; top base 27,056 with 8,275 buffers, final 27,227 with 8,444 | r18 |
+| Partition utilization 51% base, 55% final, on one outline (final database) | base 50.14%, final 54.66% on their routed databases | r18 |
+| SLVT at most 35% of cells | partition base 24.6%, final 24.2%; top base 8.9%, final 8.9% | r18 |
+| Static IR drop: 0.75% in a partition, 2.25% in the top | partition base 0.380%, final 0.381% (worst rail); top base 1.905% (300.1 mW), final 1.923% (302.5 mW), the partitions' power counted | r18 |
+| Sample bus through exactly two register stages | all 256 bits of both routed partitions (`make sample-stages`); all 1,024 bits of both routed tops (`make sample-stages-top`) | r18 |
+| Scan: every flop on one of 8 chains a level | partition base 8 chains of 362 or 363 flops, final 430 or 431, each ending in a port buffer, shifted through in simulation of both routed partitions; all 40 chains shifted through in simulation of both routed tops | r18 |
+| Outline about 2.2:1, channels at most 12 um | 393.768 x 176.170 um (2.24:1), 6 um channels; the two revisions are equal in outline, rows, pins, macros, grid and tracks at both levels on their routed databases (`make compare-revisions`) | r18 |
 
 ## RTL freeze
 
@@ -136,34 +156,35 @@ catch a surviving reset mutant; the RTL did not change.
 
 ## What is open
 
-- Release 1.0 is not declared: no `make signoff` from a clean checkout has
-  finished. The one of run r18 (commit `bc44981`) signed off both
-  partitions and was still in the tops' post-route ECO at this commit. Its
-  times put a whole run at about 6 h 30 min to 7 h, over the 5 h aimed at:
-  the partitions take 1 h 52 min to 2 h 03 min, and from 2 h 08 min on the
-  two tops' routers hold the machine one after the other (routes of 57 and
-  43 minutes and the final top's ECO round of 48 minutes at 14 threads, the
-  base top's to follow), followed by the last top's finish, sign-off (about
-  50 minutes) and checks. An ECO round with nothing to repair also waits
-  for the lock, since the lock covers its whole session.
-- The tops need their ECO round (in the clean run the final partition's
-  passed through and the base partition's repaired a clock branch, as in
-  run r16): on the final top's extraction, hold on scan inputs of `u_tap_input`
-  reads -11.78 ps at FF where the repair at global route had met its 12 ps
-  margin on its estimate (a gap of about 24 ps), routing stretched a clock
-  leaf past the 60 ps slew limit, and 12 nets pass the slew limit. Meeting
-  the time aim needs that gap closed at its cause, so that the ECO passes
-  the tops through (run r17 found the repair crediting a new hold buffer
-  with 27.1 ps where the extraction gives 14.4 ps), or running the two
-  tops' routers side by side, which their memory (up to 25.5 GB each of 47 GB)
-  does not allow.
-- The final top's port-register skew at SS is 44.0 ps against 44.4 ps, met
-  by 0.4 ps (run r17); the base top's flat-timing setup at SS is +0.1 ps.
-  The clean run's tops come from the changed flow and are not yet signed
-  off.
-- The tops of run r17 were finished on the committed flow of that time, but
-  not all in one make run (the final top's first ECO round is run r16's,
-  and the base top's finish step was started again after its route).
+- Time: `make signoff` from a clean checkout would take about 7 h 10 min
+  counted without run r18's stop, against the 5 h aimed at. The partitions
+  are built at 1 h 52 min and 2 h 03 min; from 2 h 08 min on, the two
+  tops' routers hold the machine one after the other, since each peaks at
+  up to 25.4 GB of the 47: two routes (57 and 43 minutes at 14 threads) and
+  two ECO rounds (46 and 54 minutes); the last top's finish, sign-off
+  (about 54 minutes at `-j 8`) and the checks follow. The ECO rounds repair
+  hold misses that the repair after global route did not see (final top:
+  -11.78 ps at FF, -20.74 ps at SS, on `tap_data` inputs into
+  `u_tap_input`; base top: -15.01 ps at FF). Run r19 found the cause, the
+  estimate of lone wires' capacitance, and a lower estimate that sees every
+  miss; the next step is a hold repair on that lower estimate after global
+  route, keeping the present one for setup and slew, judged on one top's
+  route and then on a whole `make signoff`. With the tops' ECO passing
+  through, a whole run would take about 5 h 30 min.
+- Run r18 ran in two parts around a stop of the machine, and its checks
+  after a fix of their orchestration (see Status); no `make signoff` has
+  yet run from start to end in one call.
+- Flat timing of the final revision (listed in `signoff/pending`): setup
+  -5.2 ps at SS on `cfg_data[9]` into `u_cfg_queue/entry_q[73]`, which the
+  top's sign-off meets by 9.74 ps: flat timing's port reference arrives
+  15.0 ps after the top's own (642.2 against 627.2 ps at SS, since it
+  counts the partitions' registers too), more than the 10 ps that the top's
+  ECO aims its setup above zero (run r17 had measured 7.1 ps). Hold -1.1 ps
+  at FF from `u_part_bus/g_part[0].wdata_q[7]` (clocked at 345.3 ps) into
+  `u_part0/u_regs/wdata_q[7]` (458.8 ps); the gap between the partition's
+  views and flat timing on that input was not traced. Both came with this
+  run's changed top flow: run r17's final revision passed flat timing
+  (+6.1 and +3.5 ps).
 
 ## Tools
 
@@ -186,7 +207,9 @@ own checks, `signoff run --early` on both levels, and the four-state reset
 check, and ends with `ci: N passed, M failed`. It passed (12 of 12) on
 commit `bc44981` in a fresh clone with an empty `HOME`, in 38 minutes beside
 the clean `make signoff` of run r18 (`MUTANT_CORES=4`). The commits since
-change `mk/signoff.mk`, which CI does not run, the README and the records.
+change `mk/signoff.mk`, which CI does not run, add a probe's make target and
+scripts that CI does not call, and change the README, documents and
+records.
 
 ## Building
 
@@ -209,6 +232,7 @@ change `mk/signoff.mk`, which CI does not run, the README and the records.
 | `make signoff SIGNOFF_RECORD=1` | the same, each sign-off with `--record`, for the first run after a change that moves the recorded figures (commit `runs/signoff.csv` after it) |
 | `make signoff-checks` | the project's own checks of both revisions and the revision comparison, on what is built |
 | `make early-abstract-part REV=base` | the partition's LEF and its early slow and fast Liberty, from the placed partition |
+| `make hold-probe-top REV=final` | the hold estimate probe on a top's `5_1_grt.odb` (`HOLD_PROBE_MODE=grt`) or `5_route.odb` with an extraction (`routed`), its `HOLD_PROBE_*` settings from the environment (`flow/scripts/hold_probe.tcl`); `scripts/spef_compare.py` compares two SPEF files net by net |
 | `make final-top REV=base ECO_ROUNDS=1` | the finish step with one post-route ECO round instead of two |
 | `make final-top REV=base ROUTE_ECO_top=0` | the top's finish step without the post-route ECO, which runs by default at both levels (`ROUTE_ECO_part=0` leaves it out of the partition's) |
 
