@@ -250,3 +250,13 @@ where the stage has no global or detailed route.
      -
      -
      - ``r19_hold_estimate.rst``
+   * - r20
+     - top, final
+     - trial: hold repair after global route on a lower estimate (0.7 of the layer capacitance), routed and extracted, not finished
+     - +12.85 ps (extracted, SS)
+     -
+     - +5.51 ps at FF, +26.27 ps at SS (extracted; run r18: -11.78 and -20.74 ps)
+     -
+     - 0 after iteration 4
+     - 615 + 530 hold buffers
+     - ``r20_hold_trial.rst``

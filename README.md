@@ -77,7 +77,7 @@ the base revision's flat timing); and the time of `make signoff`, about
 7 h 10 min from a clean checkout counted without the stop, against the 5 h
 aimed at (What is open).
 
-Changed in runs r18 and r19, for the time of `make signoff`:
+Changed in runs r18 to r20, for the time of `make signoff`:
 
 - `make signoff` is a pipeline per revision, the two side by side: the
   top's floorplan and placement run while its partition routes, on early
@@ -103,7 +103,14 @@ Changed in runs r18 and r19, for the time of `make signoff`:
   the worst hold path's two nets 15.2 and 39.1 fF where the extraction
   gives 9.0 and 21.7 fF. The data path is 23.5 ps faster than the repair
   saw, the whole gap. An estimate at 0.7 of that capacitance flags every
-  endpoint that misses on the extraction. No flow file was changed.
+  endpoint that misses on the extraction.
+- Run r20 tried a hold repair on that lower estimate after global route, on
+  the final top of run r18 outside the flow: 530 more hold buffers, and the
+  routed, extracted top then reads hold +26.27 ps at SS and +5.51 ps at FF
+  (run r18: -20.74 and -11.78 ps), setup +12.85 ps, no slew violator. The
+  clock leaf that routing stretches at `u_bisection` still reads 68.3 ps
+  against the ECO's 60 ps clock-pin limit, so its ECO round would still
+  route. No flow file was changed.
 
 Fixed at their cause in run r17:
 
@@ -166,11 +173,12 @@ catch a surviving reset mutant; the RTL did not change.
   hold misses that the repair after global route did not see (final top:
   -11.78 ps at FF, -20.74 ps at SS, on `tap_data` inputs into
   `u_tap_input`; base top: -15.01 ps at FF). Run r19 found the cause, the
-  estimate of lone wires' capacitance, and a lower estimate that sees every
-  miss; the next step is a hold repair on that lower estimate after global
-  route, keeping the present one for setup and slew, judged on one top's
-  route and then on a whole `make signoff`. With the tops' ECO passing
-  through, a whole run would take about 5 h 30 min.
+  estimate of lone wires' capacitance, and run r20's trial of a hold repair
+  on a lower estimate after global route removed every such miss on the
+  routed final top. Next: that repair in the flow, the stretched clock leaf
+  at `u_bisection` (68.3 ps in the trial) mended before routing, and a
+  whole `make signoff` to judge them. With the tops' ECO passing through, a
+  whole run would take about 5 h 30 min.
 - Run r18 ran in two parts around a stop of the machine, and its checks
   after a fix of their orchestration (see Status); no `make signoff` has
   yet run from start to end in one call.
@@ -205,11 +213,9 @@ lock,design,bench,coverage` on each level and revision, the mutants of both
 revisions, the flow of the base partition through global placement with its
 own checks, `signoff run --early` on both levels, and the four-state reset
 check, and ends with `ci: N passed, M failed`. It passed (12 of 12) on
-commit `bc44981` in a fresh clone with an empty `HOME`, in 38 minutes beside
-the clean `make signoff` of run r18 (`MUTANT_CORES=4`). The commits since
-change `mk/signoff.mk`, which CI does not run, add a probe's make target and
-scripts that CI does not call, and change the README, documents and
-records.
+commit `5dbc04c` in a fresh clone with an empty `HOME`, in 30 minutes
+(`MUTANT_CORES=4`), beside a trial route of the top. The commits since
+change the README and the records.
 
 ## Building
 
