@@ -6,8 +6,10 @@ wires slower than the extraction, so that the repair there leaves hold
 misses that each top's post-route ECO round (46 to 54 minutes on the
 router's lock) has to mend. This run tries the remedy that it names on the
 final top of run r18, in a build folder of its own. No flow file was
-changed: the trial's hook and scripts lie outside the repository, and this
-record gives what they do.
+changed: the trial's hook (``flow/scripts/hold_trial_grt.tcl``), its
+extraction and slew check (``hold_trial_extract.tcl``,
+``hold_trial_slew.tcl``) and ``scripts/hold_trial.sh``, which runs them in
+order on a copied build folder, are used by no flow step.
 
 The trial
 ---------

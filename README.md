@@ -110,7 +110,9 @@ Changed in runs r18 to r20, for the time of `make signoff`:
   (run r18: -20.74 and -11.78 ps), setup +12.85 ps, no slew violator. The
   clock leaf that routing stretches at `u_bisection` still reads 68.3 ps
   against the ECO's 60 ps clock-pin limit, so its ECO round would still
-  route. No flow file was changed.
+  route. The trial's scripts (`scripts/hold_trial.sh` and the
+  `flow/scripts/hold_trial_*.tcl` it runs) are used by no flow step; no
+  flow file was changed.
 
 Fixed at their cause in run r17:
 
