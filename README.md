@@ -217,7 +217,8 @@ own checks, `signoff run --early` on both levels, and the four-state reset
 check, and ends with `ci: N passed, M failed`. It passed (12 of 12) on
 commit `5dbc04c` in a fresh clone with an empty `HOME`, in 30 minutes
 (`MUTANT_CORES=4`), beside a trial route of the top. The commits since
-change the README and the records.
+add the trial's scripts, which CI does not call, and change the README and
+the records.
 
 ## Building
 
