@@ -219,7 +219,9 @@ document, section Runs.
        without the post-route ECO, missed by 8.9 ps at FF on the even weight
        macro's address input; after the ECO's two rounds it meets hold at
        every corner, worst +3.6 ps at FF and not at a macro (sign-off, run
-       r17)
+       r17). In the release run r18 both tops meet hold at every corner:
+       base +4.1 ps at FF; final +3.1 ps at FF, on the odd weight macro's
+       address input ``addr_in[4]``
    * - 22
      - The split of the sample-bus budget left the top less time than one
        port buffer.
@@ -275,4 +277,5 @@ document, section Runs.
 One case is not closed: the blocking of the macros' enables during a shift
 (case 23) has no test. The final top's hold at the weight macro's input
 (case 21) and its IR drop with the partitions' power (case 8) were measured
-in its sign-off runs r16 and r17, and run r17 passes both.
+in its sign-off runs r16 and r17, and run r17 passes both, as does the
+release run r18 (hold +3.1 ps at FF, IR drop 1.923%).

@@ -787,7 +787,11 @@ over every register, the partitions' among them, where the top's own timing
 sees only the top's registers; in the final revision of run r16 the two
 references stood 7.1 ps apart at SS, so that an input met at the top by
 6.1 ps missed flat timing by 1.0 ps. The top's post-route ECO therefore aims
-its setup repair 10 ps above zero (run r17).
+its setup repair 10 ps above zero (run r17). In the final revision of the
+release run r18 the two references stood 15.0 ps apart at SS (642.2 against
+627.2 ps), past that margin, and flat timing missed one ``cfg_data`` input
+by 5.2 ps that the top's sign-off meets by 9.74 ps (the integration notes,
+What is not signed off).
 
 The partition's timing views carry no OCV, because the timing-model writer
 leaves the derates out, and flat timing read partition inputs about 10 ps worse

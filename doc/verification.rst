@@ -234,9 +234,11 @@ partitions had exactly two stages. Both broken copies of the bus failed as
 intended on the routed partition. On the routed tops of both revisions in
 run r17 the same checks passed: all 40 chains shifted through (the final
 top's longest, one of the top's own, 604 flops), and all 1,024 bits had
-exactly two stages. The broken copies of the chains
-(``make scan-broken``, ``make scan-bypass``) were run on the placed
-netlists only. The simulation is two-state and has no
+exactly two stages. In the release run r18 every one of these checks
+passed again on both revisions' routed netlists, and ``make scan-broken``
+(a chain tied low) and ``make scan-en-pulse`` (a one-cycle ``scan_en``
+pulse) failed as they must on the routed partitions; ``make scan-bypass``
+was run on the placed netlists only. The simulation is two-state and has no
 delays, so it shows neither unknown values nor shift hold timing, and it uses
 one random start state.
 
