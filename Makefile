@@ -211,9 +211,13 @@ $(foreach level,$(LEVELS),$(eval $(call step,$(level),4_cts.odb, \
 # ==============================================================================
 
 ROUTE_VARIABLES := MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENT GLOBAL_ROUTE_ARGS \
-  PRE_GLOBAL_ROUTE_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SKIP_INCREMENTAL_REPAIR
+  PRE_GLOBAL_ROUTE_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SKIP_INCREMENTAL_REPAIR \
+  POST_GLOBAL_ROUTE_TCL GRT_HOLD_CAP_SCALE GRT_HOLD_MARGIN \
+  ECO_CLOCK_SLEW ECO_CLOCK_WIRE ECO_CLOCK_WINDOW
+GRT_SCRIPTS_part :=
+GRT_SCRIPTS_top := $(SCRIPTS)/grt_repair_top.tcl $(SCRIPTS)/eco_clock.tcl
 $(foreach level,$(LEVELS),$(eval $(call step,$(level),5_1_grt.odb, \
-  $(RESULTS_$(level))/4_cts.odb $(RESULTS_$(level))/4_cts.sdc $(SCRIPTS)/pre_grt.tcl $(TIMING_$(level)), \
+  $(RESULTS_$(level))/4_cts.odb $(RESULTS_$(level))/4_cts.sdc $(SCRIPTS)/pre_grt.tcl $(GRT_SCRIPTS_$(level)) $(TIMING_$(level)), \
   $(ROUTE_VARIABLES) $(TIMING_VARIABLES) $(REPAIR_VARIABLES_$(level)),do-5_1_grt)))
 
 DETAIL_ROUTE_VARIABLES := DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS

@@ -32,18 +32,28 @@ set_load 10.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Flat timing's reference
+# Here the partitions are abstracts, so only the top's own registers count towards the mean clock
+# arrival. Flat timing also counts the partitions' 13,764 registers, which the tree clocks later on
+# average (645.1 against 626.1 ps at SS in run r18), so its reference arrived 15.0 ps after the top's
+# and an input path that the top's sign-off met by 9.74 ps missed flat timing by 5.2 ps. The flow
+# therefore times each input's latest arrival this much later than its budget (the gap and 5 ps to
+# spare). The earliest arrivals keep the budget's minimum, since the later reference only helps hold
+# on inputs. The sign-off constraints keep the specification's budgets.
+set flat_gap 20
+
 # Reset
-set_input_delay {*}$outside -max 485 [get_ports rst_n]
+set_input_delay {*}$outside -max [expr {485 + $flat_gap}] [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Tap
 set tap_ports [get_ports {tap_valid tap_sof tap_data[*]}]
-set_input_delay {*}$outside -max 400 $tap_ports
+set_input_delay {*}$outside -max [expr {400 + $flat_gap}] $tap_ports
 set_input_delay {*}$outside -min 0 $tap_ports
 
 # Configuration packets
 set cfg_inputs [get_ports {cfg_valid cfg_data[*]}]
-set_input_delay {*}$outside -max 485 $cfg_inputs
+set_input_delay {*}$outside -max [expr {485 + $flat_gap}] $cfg_inputs
 set_input_delay {*}$outside -min 0 $cfg_inputs
 set_output_delay {*}$outside -max 400 [get_ports cfg_ready]
 set_output_delay {*}$outside -min 0 [get_ports cfg_ready]
@@ -52,7 +62,7 @@ set_output_delay {*}$outside -min 0 [get_ports cfg_ready]
 set sts_outputs [get_ports {sts_valid sts_data[*]}]
 set_output_delay {*}$outside -max 400 $sts_outputs
 set_output_delay {*}$outside -min 0 $sts_outputs
-set_input_delay {*}$outside -max 485 [get_ports sts_ready]
+set_input_delay {*}$outside -max [expr {485 + $flat_gap}] [get_ports sts_ready]
 set_input_delay {*}$outside -min 0 [get_ports sts_ready]
 
 # Frequency word
@@ -61,7 +71,7 @@ set_output_delay {*}$outside -max 400 $freq_ports
 set_output_delay {*}$outside -min 0 $freq_ports
 
 # Sample bus
-set_input_delay {*}$outside -max 445 [get_ports {smp_in[*]}]
+set_input_delay {*}$outside -max [expr {445 + $flat_gap}] [get_ports {smp_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {smp_in[*]}]
 set_output_delay {*}$outside -max 355 [get_ports {smp_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {smp_out[*]}]
@@ -69,7 +79,7 @@ set_output_delay {*}$outside -min 0 [get_ports {smp_out[*]}]
 # Scan, 40% of the period outside
 set scan_budget [expr {0.4 * $period}]
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max $scan_budget $scan_inputs
+set_input_delay {*}$outside -max [expr {$scan_budget + $flat_gap}] $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

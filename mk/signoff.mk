@@ -38,9 +38,11 @@ signoff:
 	@$(call signoff_stamp,signoff-end)
 	$(MAKE) --no-print-directory signoff-verdict
 
-# Each revision's own checks follow its top's sign-off, so that they do not
-# share the machine's memory with a top's router and sign-off at once
-signoff-pipeline: $(foreach rev,$(REVISIONS),signoff-part-$(rev) signoff-checks-$(rev))
+# Each revision's own checks start once both tops are built, so that they
+# never share the machine's memory with a top's router, and run at a lower
+# priority beside the tops' sign-offs (in run r18 they followed the sign-offs
+# and added 50 minutes at the end of the run)
+signoff-pipeline: $(foreach rev,$(REVISIONS),signoff-part-$(rev) signoff-top-$(rev) signoff-checks-$(rev))
 
 # One revision's steps. The partition is placed and its early views
 # written; then its route and finish run beside the top's floorplan and
@@ -108,7 +110,7 @@ signoff-compare:
 	@$(call signoff_stamp,compare-end)
 
 .PHONY: $(addprefix signoff-checks-,$(REVISIONS))
-$(addprefix signoff-checks-,$(REVISIONS)): signoff-checks-%: $(if $(filter signoff-pipeline,$(MAKECMDGOALS)),signoff-top-%)
+$(addprefix signoff-checks-,$(REVISIONS)): signoff-checks-%: $(if $(filter signoff-pipeline,$(MAKECMDGOALS)),$(addprefix build-top-,$(REVISIONS)))
 	@$(call signoff_stamp,$*-checks-start)
 	$(NICE) $(MAKE) --no-print-directory REV=$* STAGE=6_final report-part
 	$(NICE) $(MAKE) --no-print-directory REV=$* STAGE=6_final report-top

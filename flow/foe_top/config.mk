@@ -71,6 +71,15 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_macros_post.tcl
 # less well from the fast corner to the slow one.
 export CTS_BALANCE_CELL = BUFx4_ASAP7_75t_L
 
+# Global route
+# After the flow's own repair, grt_repair_top.tcl repairs hold on
+# GRT_HOLD_CAP_SCALE of each layer's capacitance to GRT_HOLD_MARGIN ps, then
+# mends the clock pins and branches that the post-route ECO would
+# (eco_clock.tcl, with its limits)
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair_top.tcl
+export GRT_HOLD_CAP_SCALE = 0.7
+export GRT_HOLD_MARGIN = 0
+
 # Routing
 # As in the partition, the router stops after 30 iterations and the routing
 # repair in the finish step takes what is left
@@ -83,7 +92,9 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl
 # reference arrives at 623.0 ps at SS (run r16). Flat timing also counts the
 # partitions' 13,764 registers, and its reference arrives at 630.1 ps, so an
 # input path that the top met by 6.1 ps missed flat timing by 1.0 ps. The
-# post-route ECO's setup repair therefore aims 10 ps above zero.
+# post-route ECO's setup repair therefore aims 10 ps above zero. The gap was
+# 15.0 ps in run r18, and the flow's constraints now time every input's
+# latest arrival 20 ps later (foe_top_flow.sdc, flat timing's reference).
 export ECO_SETUP_MARGIN = 10
 export ADDITIONAL_GDS = $(PART_VIEWS)/6_final.gds
 

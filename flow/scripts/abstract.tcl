@@ -62,8 +62,54 @@ set_timing_derate -late -net_delay 1.0
 
 # The view counts no source latency
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $view_corner -library_name $::env(DESIGN_NAME)${tag}_$view_corner \
-  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)${tag}_$view_corner.lib
+set lib_file $::env(RESULTS_DIR)/$::env(DESIGN_NAME)${tag}_$view_corner.lib
+write_timing_model -scene $view_corner -library_name $::env(DESIGN_NAME)${tag}_$view_corner $lib_file
+
+# Hold guard band on every input's hold check
+# write_timing_model leaves the derates out, so a hold arc of the view lacks
+# the 5% late derate on the partition's own clock tree and the 5% early
+# derate on the path from the pin to its register, which flat timing counts.
+# In run r18, flat timing read u_part0/cfg_wdata[7] at -1.1 ps at FF where
+# the top's sign-off on the views read +13.0 ps: a gap of 14.1 ps, 5% of
+# about 280 ps of tree and input path (the fast view's longest tree path is
+# 190 ps, and that input's path 73 ps). Each view adds 5% of its corner's
+# longest tree path (299, 227 and 190 ps at slow, typical and fast) and of
+# up to 150, 120 and 100 ps of input path, rounded up, to the hold checks,
+# so that the top repairs and signs off hold on the partition's inputs with
+# that OCV counted. The setup checks are left as written: the partition's
+# input budgets leave them far from the limit in flat timing.
+set hold_guard [dict create slow 23 typical 18 fast 15]
+if {![dict exists $hold_guard $view_corner]} {
+  utl::error FLW 937 "abstract: no hold guard band for corner $view_corner"
+}
+set guard [dict get $hold_guard $view_corner]
+set channel [open $lib_file]
+set lines [split [read $channel] \n]
+close $channel
+set output {}
+set in_hold 0
+set guarded 0
+foreach line $lines {
+  if {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
+    set in_hold [expr {$type in {hold_rising hold_falling}}]
+  } elseif {[regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+    set in_hold 0
+  }
+  if {$in_hold && [regexp {^(\s*values\s*\(\s*")([-0-9.eE+]+)("\s*\)\s*;\s*)$} $line -> head value tail]} {
+    set line "$head[format %.5f [expr {$value + $guard}]]$tail"
+    incr guarded
+  } elseif {$in_hold && [regexp {^\s*values\s*\(} $line]} {
+    utl::error FLW 938 "abstract: a hold check that is not one value in $lib_file: $line"
+  }
+  lappend output $line
+}
+if {$guarded == 0} {
+  utl::error FLW 939 "abstract: no hold check found in $lib_file"
+}
+set channel [open $lib_file w]
+puts -nonewline $channel [join $output \n]
+close $channel
+puts "abstract: $guard ps hold guard band added to $guarded hold check values of $lib_file"
 
 # Write the LEF once, from the slow session, or write it aside and compare
 if {$view_corner eq "slow"} {
