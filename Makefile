@@ -371,6 +371,12 @@ grt-trial-top: $(RESULTS_top)/3_place.odb
 hold-probe-top:
 	$(call orfs,top) run RUN_SCRIPT=$(SCRIPTS)/hold_probe.tcl RUN_LOG_NAME_STEM=hold_probe_$(HOLD_PROBE_MODE)
 
+# Probe of a repair hook after the top's global route on a copy of
+# 5_1_grt.odb (GRT_PROBE_PIN, GRT_PROBE_TAG, POST_GLOBAL_ROUTE_TCL)
+.PHONY: grt-repair-probe-top
+grt-repair-probe-top:
+	$(call orfs,top) run RUN_SCRIPT=$(SCRIPTS)/grt_repair_probe.tcl RUN_LOG_NAME_STEM=grt_repair_probe_$(GRT_PROBE_TAG)
+
 # ==============================================================================
 # CI: the partition through global placement, its constraint, macro and
 # supply checks, then the floorplan checks
