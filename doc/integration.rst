@@ -511,12 +511,15 @@ Note these properties of the views:
 * The Liberty models are written from the top's constraints without the
   driving cell, because the timing-model writer would count the driver into
   every input arc. Your timer applies your own drivers.
-* The models carry no on-chip variation and no source latency. Apply your own
-  derates. On run r14's databases, flat timing read three partition inputs 9.0
-  to 10.8 ps worse at FF than the top's timing on the partitions' views
-  (recorded in run r15), because the views leave the derates out. Where a hold
-  margin into the block is small, time it with the netlists and SPEF of both
-  levels.
+* The models carry no on-chip variation and no source latency: the
+  timing-model writer leaves the derates out. Apply your own derates; they
+  reach the arcs, not the paths inside them. Since commit ``ad45937`` (after
+  the release), the partition's views add a hold guard band for that OCV to every hold check (23, 18 and 15 ps at slow,
+  typical and fast: 5% of the partition's longest clock tree path and of its
+  input paths), since flat timing of run r18 read a partition input 14.1 ps
+  worse at FF than the top's sign-off on unguarded views (recorded in run
+  r21). The top's own models carry no such band. Where a hold margin into
+  the block is small, time it with the netlists and SPEF of both levels.
 * The kit has one extraction rule set, so each level's one SPEF serves the
   slow, typical and fast corners.
 * The mode SDCs source the sign-off installation's SDC procedures for

@@ -790,14 +790,22 @@ references stood 7.1 ps apart at SS, so that an input met at the top by
 its setup repair 10 ps above zero (run r17). In the final revision of the
 release run r18 the two references stood 15.0 ps apart at SS (642.2 against
 627.2 ps), past that margin, and flat timing missed one ``cfg_data`` input
-by 5.2 ps that the top's sign-off meets by 9.74 ps (the integration notes,
-What is not signed off).
+by 5.2 ps that the top's sign-off meets by 9.74 ps. Since run r21 the top's
+flow constraints time each input's latest arrival 20 ps after its budget, the
+gap and 5 ps to spare; its sign-off constraints keep the budgets.
 
 The partition's timing views carry no OCV, because the timing-model writer
 leaves the derates out, and flat timing read partition inputs about 10 ps worse
 at FF than the top's timing on the views (recorded in run r15). The partition's
 flow constraints therefore repair every input from outside to a minimum delay
-of -10 ps. The sign-off constraints keep the budget's minimum of 0.
+of -10 ps. The sign-off constraints keep the budget's minimum of 0. That
+margin does not reach an input whose data the top launches well before the
+partition's registers are clocked and delays with the partition's own hold
+cells: in run r18 one such input read 14.1 ps worse in flat timing than in
+the top's sign-off. Since run r21 each view adds a hold guard band to every
+hold check (23, 18 and 15 ps at slow, typical and fast: 5% of the corner's
+longest tree path in the partition and of its input paths), which the top's
+flow and sign-off both read.
 
 Sizes and margins
 -----------------

@@ -260,3 +260,13 @@ where the stage has no global or detailed route.
      - 0 after iteration 4
      - 615 + 530 hold buffers
      - ``r20_hold_trial.rst``
+   * - r21
+     - both levels, base and final
+     - hold guard band in the partition's views, the top's inputs 20 ps late in the flow, hold and clock-pin repair after the top's global route (``grt_repair_top.tcl``); ``make signoff`` from a clean clone of ``ad45937``, stopped at 4 h 45 min in the final top's ECO round
+     - partitions: sign-off figures as in run r18; base top -6.49 ps (extraction of the routed top, flow constraints)
+     -
+     - partitions as in run r18; final top -3.26 ps, base top -9.01 ps at FF (extraction of the routed tops)
+     - 0
+     - 0 after each top's route
+     - final top 1,165 + 578 hold buffers after global route
+     - ``r21_closure_run.rst``

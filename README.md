@@ -77,6 +77,39 @@ the base revision's flat timing); and the time of `make signoff`, about
 7 h 10 min from a clean checkout counted without the stop, against the 5 h
 aimed at (What is open).
 
+**The flow at the head of `main` is not the release's.** Since commit
+`ad45937` the partition's views carry a hold guard band, the top's flow
+constraints time its inputs 20 ps later, and the top's global route step
+repairs hold on a lower estimate and mends clock pins (run r21, below). Run
+r21's `make signoff` of `ad45937` from a clean clone gave `SIGNOFF PASS` on
+both partitions (28 passed, 6 not applicable, figures within the record's
+tolerance of run r18's) and routed both tops clean, and was stopped at
+4 h 45 min in the final top's first ECO round: neither top of that flow is
+finished or signed off, and its flat timing is not measured.
+
+Changed in run r21, for the open items below (record
+`runs/r21_closure_run.rst`):
+
+- Flat hold at FF: the partition's views carry no OCV, since the
+  timing-model writer leaves the derates out, so the view's hold arc misses
+  5% of the partition's clock tree and of the input path; flat timing read
+  `u_part0/cfg_wdata[7]` at -1.1 ps where the top's sign-off on the views
+  read +13.0 ps. Each view now adds 23, 18 and 15 ps (slow, typical, fast)
+  to every hold check, which the top's flow and sign-off both read.
+- Flat setup at SS: flat timing's port reference arrived 15.0 ps after the
+  top's own; the top's flow constraints now time every input's latest
+  arrival 20 ps after its budget. The sign-off constraints keep the budgets.
+- The tops' ECO rounds: the top's global route step now ends in
+  `flow/scripts/grt_repair_top.tcl`, a hold repair on 0.7 of the layer
+  capacitance (run r20's trial) and then the ECO's clock-pin repair on the
+  estimate. In run r21 both tops still needed an ECO route: the final top
+  missed hold by 3.26 ps at FF from a register that the clock repair moved
+  after the hold repair, and the base top's extraction read setup -6.49 ps
+  at SS, hold -9.01 ps at FF at the weight table and one clock pin at
+  64.3 ps.
+- `make signoff` starts each revision's checks once both tops are built,
+  beside the sign-offs.
+
 Changed in runs r18 to r20, for the time of `make signoff`:
 
 - `make signoff` is a pipeline per revision, the two side by side: the
@@ -165,7 +198,18 @@ catch a surviving reset mutant; the RTL did not change.
 
 ## What is open
 
-- Time: `make signoff` from a clean checkout would take about 7 h 10 min
+- The flow of `ad45937` and later (run r21's changes) is not signed off
+  at the top: its `make signoff` was stopped in the final top's ECO round.
+  Its partitions pass. The release remains `fc072e7`.
+- Time: run r21 built the partitions in 1 h 48 min and routed both tops
+  clean by 3 h 42 min, but each top still needs an ECO route on the
+  router's lock (see Status), which puts a whole run at about 6 h 30 min;
+  with both tops' ECO passing through, about 5 h. Next: a hold repair after
+  the clock-pin repair (in a session of its own, since `repair_timing` in
+  the same session stops with `EST-0104` after the change), and the base
+  top's setup with the inputs' 20 ps and its weight-table hold before
+  routing. Run r18's figures follow.
+- Time in run r18: `make signoff` from a clean checkout would take about 7 h 10 min
   counted without run r18's stop, against the 5 h aimed at. The partitions
   are built at 1 h 52 min and 2 h 03 min; from 2 h 08 min on, the two
   tops' routers hold the machine one after the other, since each peaks at
@@ -194,7 +238,10 @@ catch a surviving reset mutant; the RTL did not change.
   `u_part0/u_regs/wdata_q[7]` (458.8 ps); the gap between the partition's
   views and flat timing on that input was not traced. Both came with this
   run's changed top flow: run r17's final revision passed flat timing
-  (+6.1 and +3.5 ps).
+  (+6.1 and +3.5 ps). Run r21 traced the hold gap to the views' missing
+  OCV and the setup gap to the port reference, and changed the views and
+  the top's flow constraints for them; flat timing of that flow has not
+  run, so the row stays in `signoff/pending`.
 
 ## Tools
 
@@ -217,8 +264,10 @@ own checks, `signoff run --early` on both levels, and the four-state reset
 check, and ends with `ci: N passed, M failed`. It passed (12 of 12) on
 commit `5dbc04c` in a fresh clone with an empty `HOME`, in 30 minutes
 (`MUTANT_CORES=4`), beside a trial route of the top. The commits since
-add the trial's scripts, which CI does not call, and change the README and
-the records.
+add the trial's and run r21's scripts and change the flow's views, the top's
+flow constraints and global route step and `mk/signoff.mk`, none of which
+CI runs past the partition's global placement, and the README and the
+records; CI has not been run on them here.
 
 ## Building
 
@@ -237,11 +286,12 @@ the records.
 | `make flat-timing` | both levels' netlists and SPEF in one timer session, each corner and mode |
 | `make compare-revisions` | the two revisions' outlines, pins, macros and grid compared |
 | `make handoff REV=base` | the hand-off set of one revision from the routed databases, with a manifest, in `build/handoff/REV` (both revisions without `REV`) |
-| `make signoff` | both revisions of every level from a clean checkout to GDS and `signoff run` on each, as one pipeline a revision, the two side by side: the top's floorplan and placement run while its partition routes, on the placed partition's early views, the partition's sign-off while its top builds, the tops' routers take turns, and each revision's own checks follow its top's sign-off; then the revision comparison on the routed databases. It fails at its end if a sign-off did not pass, and writes the start and end of each part to `build/signoff/times.txt` (outside CI, some hours) |
+| `make signoff` | both revisions of every level from a clean checkout to GDS and `signoff run` on each, as one pipeline a revision, the two side by side: the top's floorplan and placement run while its partition routes, on the placed partition's early views, the partition's sign-off while its top builds, the tops' routers take turns, and each revision's own checks start once both tops are built, beside the sign-offs; then the revision comparison on the routed databases. It fails at its end if a sign-off did not pass, and writes the start and end of each part to `build/signoff/times.txt` (outside CI, some hours) |
 | `make signoff SIGNOFF_RECORD=1` | the same, each sign-off with `--record`, for the first run after a change that moves the recorded figures (commit `runs/signoff.csv` after it) |
 | `make signoff-checks` | the project's own checks of both revisions and the revision comparison, on what is built |
 | `make early-abstract-part REV=base` | the partition's LEF and its early slow and fast Liberty, from the placed partition |
 | `make hold-probe-top REV=final` | the hold estimate probe on a top's `5_1_grt.odb` (`HOLD_PROBE_MODE=grt`) or `5_route.odb` with an extraction (`routed`), its `HOLD_PROBE_*` settings from the environment (`flow/scripts/hold_probe.tcl`); `scripts/spef_compare.py` compares two SPEF files net by net |
+| `make grt-repair-probe-top REV=final` | a session on the top's `5_1_grt.odb` that routes it again and sources a repair hook as the global route step does (`GRT_PROBE_PIN`, `GRT_PROBE_TAG`, `POST_GLOBAL_ROUTE_TCL` from the environment; `flow/scripts/grt_repair_probe.tcl`) |
 | `make final-top REV=base ECO_ROUNDS=1` | the finish step with one post-route ECO round instead of two |
 | `make final-top REV=base ROUTE_ECO_top=0` | the top's finish step without the post-route ECO, which runs by default at both levels (`ROUTE_ECO_part=0` leaves it out of the partition's) |
 
