@@ -158,8 +158,8 @@ The clean run
 
 ``make signoff SIGNOFF_RECORD=1`` ran in a clean clone of commit ``ad45937``
 with an empty ``build/``, started at 02:24:05 UTC, and was stopped at
-07:09 (4 h 45 min), in the final top's first ECO round, so that the work
-could land in time; no top was finished or signed off in it. Times from
+07:09 (4 h 45 min), in the final top's first ECO round, at the end of the
+machine time it had; no top was finished or signed off in it. Times from
 ``build/signoff/times.txt`` and each level's ``step_times.txt`` (seconds):
 
 .. list-table::
