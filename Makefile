@@ -212,13 +212,17 @@ $(foreach level,$(LEVELS),$(eval $(call step,$(level),4_cts.odb, \
 
 ROUTE_VARIABLES := MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENT GLOBAL_ROUTE_ARGS \
   PRE_GLOBAL_ROUTE_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SKIP_INCREMENTAL_REPAIR \
-  POST_GLOBAL_ROUTE_TCL GRT_HOLD_CAP_SCALE GRT_HOLD_MARGIN \
+  POST_GLOBAL_ROUTE_TCL GRT_HOLD_CAP_SCALE GRT_HOLD_MARGIN GRT_SETUP_MARGIN GRT_CLOCK_SLEW \
   ECO_CLOCK_SLEW ECO_CLOCK_WIRE ECO_CLOCK_WINDOW
 GRT_SCRIPTS_part :=
-GRT_SCRIPTS_top := $(SCRIPTS)/grt_repair_top.tcl $(SCRIPTS)/eco_clock.tcl
+GRT_SCRIPTS_top := $(SCRIPTS)/grt_repair_top.tcl $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/grt_hold_top.tcl
+# The top's step ends in a repair session of its own on its 5_1_grt.odb
+# (grt_hold_top.tcl), after the clock-pin repair of the step's hook
+GRT_AFTER_part :=
+GRT_AFTER_top = $(call orfs,top) run RUN_SCRIPT=$(SCRIPTS)/grt_hold_top.tcl RUN_LOG_NAME_STEM=5_1_grt_hold
 $(foreach level,$(LEVELS),$(eval $(call step,$(level),5_1_grt.odb, \
   $(RESULTS_$(level))/4_cts.odb $(RESULTS_$(level))/4_cts.sdc $(SCRIPTS)/pre_grt.tcl $(GRT_SCRIPTS_$(level)) $(TIMING_$(level)), \
-  $(ROUTE_VARIABLES) $(TIMING_VARIABLES) $(REPAIR_VARIABLES_$(level)),do-5_1_grt)))
+  $(ROUTE_VARIABLES) $(TIMING_VARIABLES) $(REPAIR_VARIABLES_$(level)),do-5_1_grt,,$$(GRT_AFTER_$(level)))))
 
 DETAIL_ROUTE_VARIABLES := DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS
 $(foreach level,$(LEVELS),$(eval $(call step,$(level),5_route.odb, \

@@ -79,6 +79,16 @@ export CTS_BALANCE_CELL = BUFx4_ASAP7_75t_L
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair_top.tcl
 export GRT_HOLD_CAP_SCALE = 0.7
 export GRT_HOLD_MARGIN = 0
+# The clock-pin repair there works to 52 ps, under the ECO's 60: on the
+# base top of run r21 the estimate read 57.0 ps at u_weight_table/pair_q[479]
+# and the extraction of the detailed route 64.3 ps, 1.128 times as much;
+# 60 ps over that ratio is 53.2 ps.
+export GRT_CLOCK_SLEW = 52
+# A repair session of its own follows the step (grt_hold_top.tcl): setup to
+# GRT_SETUP_MARGIN ps on the flow's estimate, which the base top of run r21
+# met by 0.66 ps at SS where the extraction read -6.49 ps, then hold as above,
+# after the clock-pin repair has moved its registers
+export GRT_SETUP_MARGIN = 10
 
 # Routing
 # As in the partition, the router stops after 30 iterations and the routing

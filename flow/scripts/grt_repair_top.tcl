@@ -18,8 +18,10 @@
 #   u_bisection past the 60 ps limit in runs r18 and r20, which made the
 #   ECO route the top again.
 #
-# Settings: GRT_HOLD_CAP_SCALE (a factor), GRT_HOLD_MARGIN (ps), and the
-# ECO's ECO_CLOCK_SLEW and ECO_CLOCK_WIRE limits.
+# Settings: GRT_HOLD_CAP_SCALE (a factor), GRT_HOLD_MARGIN (ps),
+# GRT_CLOCK_SLEW (ps, the clock-pin limit here) and the ECO's ECO_CLOCK_WIRE
+# limit. A session of its own follows the step (grt_hold_top.tcl): it
+# repairs setup and hold after the clock-pin repair.
 
 foreach name {GRT_HOLD_CAP_SCALE GRT_HOLD_MARGIN} {
   if {![env_var_exists_and_non_empty $name]} {
@@ -33,6 +35,11 @@ if {![string is double -strict $scale] || $scale <= 0 || $scale > 1} {
 # ORFS sources this hook inside a procedure, and the clock repair's procedures
 # read their limits as globals
 uplevel #0 [list source $::env(FLOW_SCRIPTS)/eco_clock.tcl]
+# The clock-pin limit here is GRT_CLOCK_SLEW, below the ECO's, since the
+# detailed route stretches a leaf past its estimate
+if {[env_var_exists_and_non_empty GRT_CLOCK_SLEW]} {
+  set ::eco_clock_slew_limit $::env(GRT_CLOCK_SLEW)
+}
 
 proc grt_repair_figures {label} {
   set line "grt repair: $label:"
