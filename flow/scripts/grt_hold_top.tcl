@@ -108,7 +108,9 @@ grt_hold_figures "lower estimate after its repair"
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -global_routing
 grt_hold_figures "flow's estimate"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+# Setup keeps its margin here: with -setup_margin 0, this repair took setup
+# at SS on run r21's final top from +10.56 to +4.13 ps
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(GRT_SETUP_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_hold_flow.rpt
