@@ -238,14 +238,98 @@ set footprint {}
 if {[env_var_equals MATCH_CELL_FOOTPRINT 1]} {
   set footprint -match_cell_footprint
 }
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$footprint -verbose
+# Only where the extraction shows a violator: with none, the repair to the
+# margin only adds cells for the router to place and route (in run r21's
+# final top, a round that a hold miss had started buffered 16 nets within
+# the margin)
+if {[dict get $before slew] || [dict get $before cap]} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$footprint -verbose
+} else {
+  puts "route eco: no slew or capacitance violator, no repair_design"
+}
 lap "repair design"
 
 # Repair hold, then setup. Setup repair keeps every buffer: removing one
 # makes the incremental global router merge the routes of its two nets,
 # and it stopped with GRT-0703 where one of them was a net that hold repair
 # had just made.
-repair_timing_helper -hold
+#
+# Hold is repaired at the endpoints that miss it on the extraction, to the
+# flow's margin there: each one's register gets HOLD_SLACK_MARGIN of extra
+# hold uncertainty at its clock pin for the repair, which then repairs to
+# zero. The margin covers the estimate of a new hold buffer, which read
+# 27.1 ps where the extraction gave 14.4 ps (run r17). Repaired to the
+# margin at every endpoint, run r21's final top added 371 hold buffers for
+# one endpoint at -3.26 ps. Where a missing endpoint has no register clock
+# pin, the repair goes to the margin everywhere as before.
+proc hold_violators {} {
+  set pins [dict create]
+  foreach scene [sta::scenes] {
+    foreach end [find_timing_paths -path_delay min -corner $scene -group_path_count 100000 \
+                   -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0] {
+      dict set pins [get_full_name [$end pin]] [$end pin]
+    }
+  }
+  return [dict values $pins]
+}
+proc pin_hold_slack {pin} {
+  set slack ""
+  foreach scene [sta::scenes] {
+    foreach end [find_timing_paths -path_delay min -corner $scene -to $pin] {
+      set value [expr {[$end slack] * 1e12}]
+      if {$slack eq "" || $value < $slack} {
+        set slack $value
+      }
+    }
+  }
+  if {$slack eq ""} {
+    utl::error FLW 983 "route eco: no hold path to [get_full_name $pin]"
+  }
+  return $slack
+}
+set hold_pins [hold_violators]
+# One missing endpoint for each register clock pin
+set endpoints [dict create]
+foreach pin $hold_pins {
+  set clock [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
+  if {[llength $clock] != 1} {
+    set endpoints [dict create]
+    puts "route eco: [get_full_name $pin] has no single register clock pin, hold is repaired to the margin everywhere"
+    break
+  }
+  if {![dict exists $endpoints [get_full_name $clock]]} {
+    dict set endpoints [get_full_name $clock] [list $clock $pin]
+  }
+}
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+if {[dict size $endpoints]} {
+  puts "route eco: [llength $hold_pins] endpoints miss hold, repaired to $hold_margin ps at [dict size $endpoints] registers"
+  set clock_pins {}
+  dict for {name item} $endpoints {
+    lassign $item clock endpoint
+    lappend clock_pins $clock
+    # The pin's uncertainty takes the place of the clock's: measure the
+    # clock's from the slack at zero, then add the margin to it
+    set slack [pin_hold_slack $endpoint]
+    set_clock_uncertainty -hold 0 $clock
+    set base [expr {[pin_hold_slack $endpoint] - $slack}]
+    set_clock_uncertainty -hold [expr {$base + $hold_margin}] $clock
+    set check [pin_hold_slack $endpoint]
+    if {abs($check - ($slack - $hold_margin)) > 0.01} {
+      utl::error FLW 984 "route eco: hold uncertainty at $name moved [get_full_name $endpoint] from $slack to $check ps"
+    }
+    puts [format "route eco:   %s %+.2f ps, %.2f ps of hold uncertainty at %s" [get_full_name $endpoint] $slack \
+      [expr {$base + $hold_margin}] $name]
+  }
+  set ::env(HOLD_SLACK_MARGIN) 0
+  repair_timing_helper -hold
+  set ::env(HOLD_SLACK_MARGIN) $hold_margin
+  foreach clock $clock_pins {
+    unset_clock_uncertainty -hold $clock
+  }
+} else {
+  repair_timing_helper -hold
+}
 lap "repair hold"
 
 # Aim the setup repair above zero by the level's ECO margin, since the
