@@ -14,7 +14,22 @@ set output [expr {[env_var_exists_and_non_empty ECO_OUTPUT] ? $::env(ECO_OUTPUT)
 if {$input eq $output} {
   utl::error FLW 987 "route eco: input and output are both $input"
 }
-puts "route eco: from $input.odb to $output.odb"
+# A round runs in up to ECO_ATTEMPTS attempts (the Makefile's). The first
+# repairs, places and routes, and writes ${output}-preroute.odb before the
+# router starts; one that the router stops on a pin without access point
+# (route_eco_finish.tcl) names the pin's net and leaves
+# ${output}_restart, and the next attempt reads ${output}-preroute.odb,
+# takes the wiring off every named net and routes again.
+set attempt [expr {[env_var_exists_and_non_empty ECO_ATTEMPT] ? $::env(ECO_ATTEMPT) : 1}]
+set preroute ${output}-preroute
+set noaccess $results/${output}_noaccess.txt
+file delete $results/${output}_restart
+if {$attempt == 1} {
+  file delete $results/$preroute.odb $noaccess
+} elseif {![file readable $results/$preroute.odb] || ![file readable $noaccess]} {
+  utl::error FLW 968 "route eco: attempt $attempt of $output has no $preroute.odb or no ${output}_noaccess.txt"
+}
+puts "route eco: from $input.odb to $output.odb, attempt $attempt"
 
 # Print the time of each part
 proc lap {part} {
@@ -27,7 +42,7 @@ proc lap {part} {
 # Check the inputs
 foreach path [list $results/$input.odb $results/$input.sdc $::env(CONSTRAINTS_SDC) $::env(RCX_RULES) \
     $::env(LAYER_PARASITICS_FILE) $::env(FLOW_SCRIPTS)/final_rc.tcl $::env(FLOW_SCRIPTS)/pre_grt.tcl \
-    $::env(FLOW_SCRIPTS)/eco_clock.tcl] {
+    $::env(FLOW_SCRIPTS)/eco_clock.tcl $::env(FLOW_SCRIPTS)/route_eco_finish.tcl] {
   if {![file readable $path]} {
     utl::error FLW 971 "route eco: missing input $path"
   }
@@ -38,7 +53,7 @@ if {![env_var_exists_and_non_empty FILL_CELLS]} {
 file delete $results/$output.odb $results/$output.sdc $results/$output-failed.odb
 
 # Load both corners
-load_design $input.odb $input.sdc
+load_design [expr {$attempt == 1 ? $input : $preroute}].odb $input.sdc
 source $::env(FLOW_SCRIPTS)/eco_clock.tcl
 set block [ord::get_db_block]
 set_thread_count $::env(NUM_CORES)
@@ -162,6 +177,26 @@ proc fail {id message} {
   utl::error FLW $id "route eco: $message"
 }
 
+# A later attempt: take the wiring off the named nets and route
+if {$attempt > 1} {
+  set channel [open $noaccess]
+  set names [lsort -unique [split [string trim [read $channel]] \n]]
+  close $channel
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 969 "route eco: no net $name of ${output}_noaccess.txt in $preroute.odb"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "route eco: wiring taken off $name, which had a pin without access point"
+  }
+  lap "unroute"
+  source $::env(FLOW_SCRIPTS)/route_eco_finish.tcl
+  exit
+}
+
 extract $results/$input.odb before
 lap "extraction before"
 set before [figures before]
@@ -283,7 +318,7 @@ proc pin_hold_slack {pin} {
     }
   }
   if {$slack eq ""} {
-    utl::error FLW 983 "route eco: no hold path to [get_full_name $pin]"
+    utl::error FLW 988 "route eco: no hold path to [get_full_name $pin]"
   }
   return $slack
 }
@@ -302,7 +337,12 @@ foreach pin $hold_pins {
   }
 }
 set hold_margin $::env(HOLD_SLACK_MARGIN)
-if {[dict size $endpoints]} {
+if {![llength $hold_pins]} {
+  # A round that setup, slew or a clock started: hold buffers for the
+  # margin alone only add cells to route (run r22's final top, at hold
+  # +4.39 ps at FF, added 84 of them)
+  puts "route eco: no endpoint misses hold, no hold repair"
+} elseif {[dict size $endpoints]} {
   puts "route eco: [llength $hold_pins] endpoints miss hold, repaired to $hold_margin ps at [dict size $endpoints] registers"
   set clock_pins {}
   dict for {name item} $endpoints {
@@ -316,7 +356,7 @@ if {[dict size $endpoints]} {
     set_clock_uncertainty -hold [expr {$base + $hold_margin}] $clock
     set check [pin_hold_slack $endpoint]
     if {abs($check - ($slack - $hold_margin)) > 0.01} {
-      utl::error FLW 984 "route eco: hold uncertainty at $name moved [get_full_name $endpoint] from $slack to $check ps"
+      utl::error FLW 989 "route eco: hold uncertainty at $name moved [get_full_name $endpoint] from $slack to $check ps"
     }
     puts [format "route eco:   %s %+.2f ps, %.2f ps of hold uncertainty at %s" [get_full_name $endpoint] $slack \
       [expr {$base + $hold_margin}] $name]
@@ -458,135 +498,7 @@ foreach net [$block getNets] {
 puts "route eco: $guided nets guided by the stage"
 lap "global route"
 
-# Route with the flow's router settings
-set router_args {}
-append_env_var router_args dbProcessNode -db_process_node 1
-append_env_var router_args OR_SEED -or_seed 1
-append_env_var router_args OR_K -or_k 1
-append_env_var router_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var router_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var router_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var router_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var router_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend router_args -verbose 1
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
-  set router_args $::env(DETAILED_ROUTE_ARGS)
-} else {
-  lappend router_args -drc_report_iter_step 5
-}
-set drc_report $reports/${output}_drc.rpt
-
-# Route, and take the wiring off the nets of a pin that the router finds
-# without access. The router can stop so on nets that the ECO did not
-# touch, and routes them once they are unrouted.
-proc route {} {
-  global router_args drc_report objects output
-  set log $objects/${output}_route.log
-  for {set attempt 1} {1} {incr attempt} {
-    file delete $drc_report
-    if {![catch {tee -file $log [list detailed_route -output_drc $drc_report {*}$router_args]} message]} {
-      return
-    }
-    if {![string match *DRT-1231* $message] || $attempt > 2} {
-      fail 977 "detailed route failed: $message"
-    }
-    set channel [open $log]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-    close $channel
-    set nets {}
-    foreach {match name} $pins {
-      set iterm [[ord::get_db_block] findITerm $name]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        fail 978 "detailed route found no access to $name, which has no net"
-      }
-      lappend nets [$iterm getNet]
-    }
-    if {![llength $nets]} {
-      fail 979 "detailed route stopped on DRT-1231 and its log names no pin"
-    }
-    foreach net [lsort -unique $nets] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "route eco: no access point on [$net getName], rerouting it"
-    }
-  }
-}
-
-# Read the markers that the router left
-proc read_markers {path} {
-  if {![file readable $path]} {
-    fail 980 "no router report $path"
-  }
-  set channel [open $path]
-  set markers {}
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^violation type: (.*)$} $line -> type]} {
-      lappend markers $type
-    } elseif {[string trim $line] ne "" && ![regexp {^\s*(srcs: |bbox = )} $line]} {
-      close $channel
-      fail 981 "unparsed line in $path: $line"
-    }
-    if {[regexp {bbox = (.*)$} $line -> box]} {
-      puts "route eco:   marker [lindex $markers end] at $box"
-    }
-  }
-  close $channel
-  return $markers
-}
-
-route
-set markers [read_markers $drc_report]
-lap "detailed route"
-
-# Repair antennas as the flow's detailed route does
-if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
-  set iteration 0
-  while {![llength $markers] && [check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    route
-    set markers [read_markers $drc_report]
-    incr iteration
-  }
-  lap "antenna repair"
-}
-if {[llength $markers]} {
-  fail 982 "[llength $markers] router markers left, see $drc_report"
-}
-if {![design_is_routed -verbose]} {
-  fail 983 "design has unrouted nets"
-}
-set antennas [check_antennas -report_file $reports/${output}_antennas.log]
-if {$antennas} {
-  fail 984 "$antennas antenna violations left, see $reports/${output}_antennas.log"
-}
-
-# Fill the rows again
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-lap "fill"
-
-# Write the result, then judge it from its own extraction
-orfs_write_db $results/$output.odb
-orfs_write_sdc $results/$output.sdc
-extract $results/$output.odb after
-set after [figures after]
-lap "extraction after"
-
-# Report anything left, with its paths. The database goes on to the finish
-# step, so that sign-off judges what the ECO reached.
-set found [violations $after]
-lassign [eco_clock_findings] branches pins
-if {[llength $branches] || [llength $pins]} {
-  lappend found "[llength $branches] clock branch nets over the wire limit and [llength $pins] clock pins over the slew limit"
-}
-if {[llength $found]} {
-  foreach scene $scenes {
-    report_checks -path_delay max -scenes $scene -slack_max 0 -group_path_count 20 -format end
-    report_checks -path_delay min -scenes $scene -slack_max 0 -group_path_count 20 -format end
-  }
-  puts [dict get $after text]
-  utl::warn FLW 985 "route eco: still violating after the ECO: [join $found {, }]"
-}
-puts "route eco: done in [expr {[clock seconds] - $stage_start}] s"
+# Write the database that the router starts from, for a later attempt
+orfs_write_db $results/$preroute.odb
+lap "write"
+source $::env(FLOW_SCRIPTS)/route_eco_finish.tcl
