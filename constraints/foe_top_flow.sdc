@@ -34,13 +34,16 @@ set outside [at_mean_arrival clk]
 
 # Flat timing's reference
 # Here the partitions are abstracts, so only the top's own registers count towards the mean clock
-# arrival. Flat timing also counts the partitions' 13,764 registers, which the tree clocks later on
-# average (645.1 against 626.1 ps at SS in run r18), so its reference arrived 15.0 ps after the top's
-# and an input path that the top's sign-off met by 9.74 ps missed flat timing by 5.2 ps. The flow
-# therefore times each input's latest arrival this much later than its budget (the gap and 5 ps to
-# spare). The earliest arrivals keep the budget's minimum, since the later reference only helps hold
-# on inputs. The sign-off constraints keep the specification's budgets.
-set flat_gap 20
+# arrival. Flat timing also counts the partitions' registers, which the tree clocks later on average,
+# so its reference arrives later than the top's, and an input path that the top's sign-off meets can
+# miss flat timing. The flow therefore times each input's latest arrival this much later than its
+# budget. The gap at SS was 15.0 ps in run r18's final revision (645.1 against 626.1 ps; an input
+# path met by 9.74 ps in the top's sign-off missed flat timing by 5.2 ps), 13.8 ps in run r22's final
+# revision and 29.9 ps in its base revision (642.4 against 612.5 ps; cfg_data[46] into
+# u_cfg_queue/entry_q[46] missed flat timing by 0.3 ps with this setting at 20 ps): the largest gap
+# and 5 ps to spare. The earliest arrivals keep the budget's minimum, since the later reference only
+# helps hold on inputs. The sign-off constraints keep the specification's budgets.
+set flat_gap 35
 
 # Reset
 set_input_delay {*}$outside -max [expr {485 + $flat_gap}] [get_ports rst_n]
