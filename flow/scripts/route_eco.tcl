@@ -101,6 +101,13 @@ proc extract {odb name} {
   foreach scene $scenes {
     read_spef -corner $scene $spef
   }
+  # Read the constraints again on the extraction. The port delays count
+  # from the register whose clock arrival is nearest the mean, chosen when
+  # the constraints are read, and sign-off chooses it on the extraction:
+  # read before the extraction, run r22's final top counted from another
+  # register, and its ECO read hold +2.33 ps at FF on cfg_data[17] where
+  # sign-off read -3.87 ps.
+  read_sdc $::env(CONSTRAINTS_SDC)
 }
 
 # Count the rows of a slew and capacitance violator report
