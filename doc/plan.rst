@@ -791,8 +791,16 @@ its setup repair 10 ps above zero (run r17). In the final revision of the
 release run r18 the two references stood 15.0 ps apart at SS (642.2 against
 627.2 ps), past that margin, and flat timing missed one ``cfg_data`` input
 by 5.2 ps that the top's sign-off meets by 9.74 ps. Since run r21 the top's
-flow constraints time each input's latest arrival 20 ps after its budget, the
-gap and 5 ps to spare; its sign-off constraints keep the budgets.
+flow constraints time each input's latest arrival later than its budget; its
+sign-off constraints keep the budgets. At 20 ps, run r22's final revision
+passed flat timing (references 13.8 ps apart), and its base revision missed
+one ``cfg_data`` input by 0.3 ps with the references 29.9 ps apart (642.4
+against 612.5 ps at SS): the partitions' registers stood 40.6 ps after the
+top's on average. Since commit ``885445b`` the flow allows 35 ps, the largest
+gap and 5 ps to spare. The ECO reads the constraints again after each
+extraction (commit ``6d4bb77``), since the reference is one register, the one
+nearest the mean when the constraints are read, and sign-off chooses it on
+the extraction.
 
 The partition's timing views carry no OCV, because the timing-model writer
 leaves the derates out, and flat timing read partition inputs about 10 ps worse

@@ -270,3 +270,13 @@ where the stage has no global or detailed route.
      - 0 after each top's route
      - final top 1,165 + 578 hold buffers after global route
      - ``r21_closure_run.rst``
+   * - r22
+     - both levels, base and final
+     - a repair session after the top's global route (``grt_hold_top.tcl``); ``make signoff`` from a clean clone of ``e862a8a``, ended at 5 h 22 min by the final top's ECO route (218 markers after a second router call in one session); the final top then finished on ``d7f15cd``, and both tops signed off and both revisions' checks run outside ``make signoff``
+     - partitions as in run r18; tops +30.2 ps (base) and +37.3 ps (final) in sign-off; flat timing base -0.3 ps, final +24.9 ps
+     -
+     - tops +4.7 ps (base) and -3.87 ps (final, one input) in sign-off; flat timing +4.7 and +3.5 ps
+     - 0
+     - 0 after each top's route and ECO
+     - tops: 168 and 317 hold cells after global route; ECO 1,045 (base, ``e862a8a``) and 15 (final, ``d7f15cd``) cells
+     - ``r22_grt_session_run.rst``

@@ -77,15 +77,57 @@ the base revision's flat timing); and the time of `make signoff`, about
 7 h 10 min from a clean checkout counted without the stop, against the 5 h
 aimed at (What is open).
 
-**The flow at the head of `main` is not the release's.** Since commit
-`ad45937` the partition's views carry a hold guard band, the top's flow
-constraints time its inputs 20 ps later, and the top's global route step
-repairs hold on a lower estimate and mends clock pins (run r21, below). Run
-r21's `make signoff` of `ad45937` from a clean clone gave `SIGNOFF PASS` on
-both partitions (28 passed, 6 not applicable, figures within the record's
-tolerance of run r18's) and routed both tops clean, and was stopped at
-4 h 45 min in the final top's first ECO round: neither top of that flow is
-finished or signed off, and its flat timing is not measured.
+**The flow at the head of `main` is not the release's**, and no
+`make signoff` of it has yet run from start to end. Since commit `ad45937`
+the partition's views carry a hold guard band and the top's flow
+constraints time its inputs later than their budgets (run r21); since
+`e862a8a` the top's global route step ends in a repair session of its own
+(run r22); since `d7f15cd` and `6d4bb77` the post-route ECO retries a
+router stop in a new session, repairs hold only where it is missed, and
+counts the port delays from the register that sign-off counts them from;
+since `885445b` the inputs are timed 35 ps late in the flow (run r22,
+below).
+
+Run r22, `make signoff SIGNOFF_RECORD=1` from a clean clone of `e862a8a`
+(record `runs/r22_grt_session_run.rst`), gave `SIGNOFF PASS` on both
+partitions (figures equal to run r18's) and routed both tops clean, and
+ended at 5 h 22 min when the final top's ECO route left 218 markers. Its
+databases then went on outside `make signoff`: the final top finished on
+`d7f15cd`, both tops were signed off without `--record`, and both
+revisions' own checks ran. None of this is a sign-off of the head's flow:
+
+| Level, revision | Run r22 (`e862a8a`; final top's ECO on `d7f15cd`) | Open |
+|---|---|---|
+| `foe_part` base | **SIGNOFF PASS**, 28 checks, the record check not applicable under `--record` | nothing |
+| `foe_part` final | **SIGNOFF PASS**, the same | nothing |
+| `foe_top` base | SIGNOFF FAIL on the record check alone: cell area 4,114.2 um2 against the recorded 3,912.6 (hold buffers); setup +30.2 ps, hold +4.7 ps, 29 checks pass | flat timing -0.3 ps at SS on one input (fix in `885445b`, not yet run through) |
+| `foe_top` final | SIGNOFF FAIL: hold -3.87 ps at FF on `cfg_data[17]`, which the ECO counted from another register (fix in `6d4bb77`, not yet run through); setup +37.3 ps past the record's tolerance | the same |
+
+Flat timing of the final revision passes in run r22 (setup +24.9 ps,
+hold +3.5 ps, every corner and mode); the scan shift simulations, the
+sample-bus stages, the `scan_en` pulse check and the revision comparison
+pass on both revisions' databases of that run.
+
+Changed in run r22 (record `runs/r22_grt_session_run.rst`):
+
+- The top's global route step ends in `flow/scripts/grt_hold_top.tcl`, a
+  session that routes the placed netlist again and repairs setup to 10 ps
+  and hold (on 0.7 of the capacitance, then on the flow's estimate) after
+  the hook's clock-pin repair, which no repair can follow in the hook's
+  session. The routed tops' extraction then read setup -0.86 and -0.68 ps,
+  hold +4.39 and -7.54 ps at FF (final, base; run r21: -3.26 ps hold on
+  the final, -6.49 ps setup and -9.01 ps hold on the base).
+- The post-route ECO repairs hold only at the endpoints that miss it, to
+  the flow's 12 ps there, and `repair_design` only when a limit is missed:
+  15 cells on the final top where the stage had added 99.
+- A round whose router stops on a pin without access point (`DRT-1231`,
+  which recurred on the same pin of the final top) starts again in a new
+  session from the database written before routing, since a second router
+  call in one session kept the first one's markers.
+- The ECO reads the constraints again after each extraction, so that the
+  port delays count from the register that sign-off chooses.
+- The flow times the top's inputs 35 ps late (was 20): flat timing's port
+  reference came 29.9 ps after the top's own in the base revision.
 
 Changed in run r21, for the open items below (record
 `runs/r21_closure_run.rst`):
@@ -198,17 +240,29 @@ catch a surviving reset mutant; the RTL did not change.
 
 ## What is open
 
-- The flow of `ad45937` and later (run r21's changes) is not signed off
-  at the top: its `make signoff` was stopped in the final top's ECO round.
-  Its partitions pass. The release remains `fc072e7`.
-- Time: run r21 built the partitions in 1 h 48 min and routed both tops
-  clean by 3 h 42 min, but each top still needs an ECO route on the
-  router's lock (see Status), which puts a whole run at about 6 h 30 min;
-  with both tops' ECO passing through, about 5 h. Next: a hold repair after
-  the clock-pin repair (in a session of its own, since `repair_timing` in
-  the same session stops with `EST-0104` after the change), and the base
-  top's setup with the inputs' 20 ps and its weight-table hold before
-  routing. Run r18's figures follow.
+- The flow at the head of `main` is not signed off at the top: no
+  `make signoff` of it has run from start to end. Run r22 (flow of
+  `e862a8a`) signed off both partitions and stopped in the final top's
+  ECO route; on its databases the base top misses only the record check
+  (its cell area grew 5.1% with hold buffers, which a run with
+  `SIGNOFF_RECORD=1` records), the final top misses hold by 3.87 ps at FF
+  on one input, and the base revision's flat timing misses setup by 0.3 ps
+  on one input (Status). The fixes of those two misses (`6d4bb77`,
+  `885445b`) have not been through a whole run. The release remains
+  `fc072e7`.
+- Time: run r22 built both partitions by 1 h 45 min and routed both tops
+  by 3 h 36 min, one after the other on the router's lock (45 and 49
+  minutes at 14 threads, 23.1 and 23.5 GB). After that each top needs an
+  ECO route of about 35 minutes on the same lock, and the final top's
+  router stopped once on `DRT-1231` (31 minutes lost before the new
+  attempt); the last top's finish and sign-off take about 50 minutes (the
+  sign-off 38 to 41 minutes at `-j 8`). A whole run is thus about 5 h 35
+  min, 6 h with one such stop, against the 5 h aimed at. What would
+  shorten it: ECO rounds that pass through (the extraction still shows
+  about 1 ps of setup, a few slew violators and the base top's
+  weight-table hold, which the global route estimate cannot see, since it
+  puts 1.4 times the extraction's capacitance on the clock trunk's nets at
+  the median), and no `DRT-1231` stop.
 - Time in run r18: `make signoff` from a clean checkout would take about 7 h 10 min
   counted without run r18's stop, against the 5 h aimed at. The partitions
   are built at 1 h 52 min and 2 h 03 min; from 2 h 08 min on, the two
@@ -228,20 +282,15 @@ catch a surviving reset mutant; the RTL did not change.
 - Run r18 ran in two parts around a stop of the machine, and its checks
   after a fix of their orchestration (see Status); no `make signoff` has
   yet run from start to end in one call.
-- Flat timing of the final revision (listed in `signoff/pending`): setup
-  -5.2 ps at SS on `cfg_data[9]` into `u_cfg_queue/entry_q[73]`, which the
-  top's sign-off meets by 9.74 ps: flat timing's port reference arrives
-  15.0 ps after the top's own (642.2 against 627.2 ps at SS, since it
-  counts the partitions' registers too), more than the 10 ps that the top's
-  ECO aims its setup above zero (run r17 had measured 7.1 ps). Hold -1.1 ps
-  at FF from `u_part_bus/g_part[0].wdata_q[7]` (clocked at 345.3 ps) into
-  `u_part0/u_regs/wdata_q[7]` (458.8 ps); the gap between the partition's
-  views and flat timing on that input was not traced. Both came with this
-  run's changed top flow: run r17's final revision passed flat timing
-  (+6.1 and +3.5 ps). Run r21 traced the hold gap to the views' missing
-  OCV and the setup gap to the port reference, and changed the views and
-  the top's flow constraints for them; flat timing of that flow has not
-  run, so the row stays in `signoff/pending`.
+- Flat timing (listed in `signoff/pending`). In the release run r18 the
+  final revision missed setup by 5.2 ps at SS on `cfg_data[9]` and hold by
+  1.1 ps at FF on `u_part0/u_regs/wdata_q[7]`; run r21 traced them to
+  flat timing's later port reference and to the OCV that the partition's
+  views leave out, and changed the flow for both. In run r22 the final
+  revision passes flat timing (+24.9 and +3.5 ps), and the base revision
+  misses setup by 0.3 ps on `cfg_data[46]`: its port reference comes 29.9
+  ps after the top's own, where the flow allowed 20. Commit `885445b`
+  allows 35 ps; no whole run has used it.
 
 ## Tools
 
