@@ -363,3 +363,30 @@ the top's own, where the flow allows 20 (final revision: 600.0 against
 586.2 ps, 13.8 ps). On the flow's constraints the path reads +9.6 ps, under
 the ECO's 10 ps aim. Commit ``885445b`` times the top's inputs 35 ps late
 in the flow.
+
+The base top's ECO round on ``d7f15cd``
+---------------------------------------
+
+A trial outside the flow (the ORFS ``run`` target on a folder of links to
+run r22's routed base top, the flow's settings, 6 threads; log
+``/var/cache/datong-foe/exp/t23/test_base.log``) ran round 1 of the
+changed stage on the same ``5_route.odb``::
+
+   route eco: 169 endpoints miss hold, repaired to 12 ps at 6 registers
+   route eco:   u_weight_table/rotate_pair_q[4]$_DFF_P_/D -7.54 ps, 20.00 ps of hold uncertainty at u_weight_table/rotate_pair_q[4]$_DFF_P_/CLK
+   route eco:   u_part3/smp_in[2] -5.72 ps, 20.00 ps of hold uncertainty at u_part3/clk
+   ...
+   route eco: 483 cells added, 20 resized, 0 removed
+   route eco: wiring taken off 520 nets
+   route eco: detailed route took 3357 s
+   route eco: after: setup slow +9.71 ps, setup fast +161.74 ps, hold slow +19.63 ps, hold fast +1.24 ps, 0 max slew and 0 max capacitance violators
+
+483 cells where the run's round (``e862a8a``) added 1,045, four router
+iterations to zero markers, no stop. The 169 endpoints come down to 6 clock
+pins, four of them registers with at most two data endpoints each, so at
+least 161 are inputs of ``u_part3`` or of the weight-table macro, each of
+which has one clock pin for all its inputs (the endpoints were not listed
+one by one). The extra uncertainty sits on that clock pin, so every such
+input under 12 ps is repaired to it, not only those under zero. This trial read the constraints before the
+extraction (it ran before ``6d4bb77``). The router's time at 6 threads
+is not comparable with the run's 14.
