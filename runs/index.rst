@@ -280,3 +280,13 @@ where the stage has no global or detailed route.
      - 0 after each top's route and ECO
      - tops: 168 and 317 hold cells after global route; ECO 1,045 (base, ``e862a8a``) and 15 (final, ``d7f15cd``) cells
      - ``r22_grt_session_run.rst``
+   * - r23
+     - top, base
+     - inputs timed 35 ps late in the flow (``885445b``): the base top built again from synthesis to GDS on run r22's base partition, outside ``make signoff``; flat timing run, sign-off not run
+     - flat timing +24.7 ps at SS (run r22: -0.3 ps); ECO end +12.06 ps (extraction, flow constraints)
+     -
+     - flat timing +1.8 ps at FF; ECO end +0.59 ps
+     - 0
+     - 0 after the route and after each ECO round
+     - 295 hold cells after global route; ECO 32 and 2 cells in two rounds
+     - ``r23_base_top_inputs.rst``

@@ -100,11 +100,14 @@ revisions' own checks ran. None of this is a sign-off of the head's flow:
 |---|---|---|
 | `foe_part` base | **SIGNOFF PASS**, 28 checks, the record check not applicable under `--record` | nothing |
 | `foe_part` final | **SIGNOFF PASS**, the same | nothing |
-| `foe_top` base | SIGNOFF FAIL on the record check alone: cell area 4,114.2 um2 against the recorded 3,912.6 (hold buffers); setup +30.2 ps, hold +4.7 ps, 29 checks pass | flat timing -0.3 ps at SS on one input (fix in `885445b`, not yet run through) |
+| `foe_top` base | SIGNOFF FAIL on the record check alone: cell area 4,114.2 um2 against the recorded 3,912.6 (hold buffers); setup +30.2 ps, hold +4.7 ps, 29 checks pass | flat timing -0.3 ps at SS on one input (the fix, `885445b`, passes flat timing in run r23 but has not been through a whole run) |
 | `foe_top` final | SIGNOFF FAIL: hold -3.87 ps at FF on `cfg_data[17]`, which the ECO counted from another register (fix in `6d4bb77`, not yet run through); setup +37.3 ps past the record's tolerance | the same |
 
 Flat timing of the final revision passes in run r22 (setup +24.9 ps,
-hold +3.5 ps, every corner and mode); the scan shift simulations, the
+hold +3.5 ps, every corner and mode), and that of the base revision in
+run r23, which built the base top again on `885445b` (inputs 35 ps late)
+on run r22's partition: setup +24.7 ps, hold +1.8 ps (record
+`runs/r23_base_top_inputs.rst`; that top was not signed off); the scan shift simulations, the
 sample-bus stages, the `scan_en` pulse check and the revision comparison
 pass on both revisions' databases of that run.
 
@@ -262,7 +265,9 @@ catch a surviving reset mutant; the RTL did not change.
   about 1 ps of setup, a few slew violators and the base top's
   weight-table hold, which the global route estimate cannot see, since it
   puts 1.4 times the extraction's capacitance on the clock trunk's nets at
-  the median), and no `DRT-1231` stop.
+  the median), and no `DRT-1231` stop. The router sweeps the whole die in
+  every ECO round however small: run r23's second round routed 2 hold
+  cells in about 37 minutes.
 - Time in run r18: `make signoff` from a clean checkout would take about 7 h 10 min
   counted without run r18's stop, against the 5 h aimed at. The partitions
   are built at 1 h 52 min and 2 h 03 min; from 2 h 08 min on, the two
@@ -290,7 +295,8 @@ catch a surviving reset mutant; the RTL did not change.
   revision passes flat timing (+24.9 and +3.5 ps), and the base revision
   misses setup by 0.3 ps on `cfg_data[46]`: its port reference comes 29.9
   ps after the top's own, where the flow allowed 20. Commit `885445b`
-  allows 35 ps; no whole run has used it.
+  allows 35 ps, and the base top built again on it passes flat timing
+  (+24.7 and +1.8 ps, run r23); no whole run has used it.
 
 ## Tools
 
