@@ -322,8 +322,8 @@ modes.
 
 Both packet ports use a valid/ready handshake, and ``freq_valid`` is a
 one-cycle pulse with each new word. ``freq_word`` holds its value between
-updates and is 0 after reset. ``smp_out`` follows ``smp_in`` two cycles
-later, and it keeps doing so through any reset of the block.
+updates and restarts, and is 0 after reset. ``smp_out`` follows ``smp_in``
+two cycles later, and it keeps doing so through any reset of the block.
 
 Reset
 -----

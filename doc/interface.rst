@@ -243,9 +243,10 @@ A write stores ``data`` in the register. A read sends one status packet with
 the register's value. A restart (``target``, ``addr`` and ``data`` ignored)
 restarts the estimator: the open period is dropped without an error, an
 estimate in progress ends without an update, and the loop filter's ``y``
-and ``i`` return to 0. Registers, the weight table and the mask keep their
-contents. Beats are then ignored until the next ``tap_sof``, and no partial
-sum issued before the restart is used.
+and ``i`` return to 0. ``freq_word`` becomes 0 without a ``freq_valid``
+pulse. Registers, the weight table and the mask keep their contents. Beats
+are then ignored until the next ``tap_sof``, and no partial sum issued before
+the restart is used.
 
 A write or read with an invalid ``target``, or a packet with an invalid
 ``op``, is dropped and sets
@@ -279,23 +280,26 @@ Held writes
 
 A write to ``AVG``, ``WT_ADDR`` or ``WT_DATA``, or any write to a partition,
 is held while an estimate is due or running. It waits at the head of the
-packet queue with ``cfg_ready`` low, and every later packet waits behind it.
+packet queue, and every later packet waits behind it. ``cfg_ready`` goes low
+in the cycle after the held write reaches the head, so one more packet can be
+accepted behind it.
 
-The hold starts at the first beat of the last spectrum of a period whose
-latched ``RUN`` is 1. It ends when that period's estimate ends (with or
-without an update), when the period is abandoned, or when a restart packet is
-carried out. No hold happens in a period whose latched ``RUN`` is 0. A packet
-that would change ``CTRL`` or restart the block therefore waits at most for
-the rest of the last spectrum (whose beats come less than 256 idle cycles
-apart, or it is abandoned) and then one estimate.
+The hold starts one cycle after the first beat of the last spectrum of a
+period whose latched ``RUN`` is 1. It ends when that period's estimate ends
+(with or without an update), when the period is abandoned, or when a restart
+packet is carried out. No hold happens in a period whose latched ``RUN`` is
+0. A packet that would change ``CTRL`` or restart the block therefore waits
+at most for the rest of the last spectrum (whose beats come less than 256
+idle cycles apart, or it is abandoned) and then one estimate.
 
 Hold or not, no write reaches the weight table while a pass reads it. A
-packet that was accepted before the hold started is carried out before the
-estimate starts, and the estimate waits for it. Because a read waits for room
-at the status output, holding ``sts_ready`` low can delay the start. If the
-next period ends before a delayed estimate has started, that estimate is
-dropped and the newer period's estimate replaces it. The estimate's cycle
-bound assumes that ``sts_ready`` is not held low.
+packet accepted at the edge that takes the first beat of the last spectrum,
+or at the next edge, is carried out before the estimate starts, and the
+estimate waits for it. Because a read waits for room at the status output,
+holding ``sts_ready`` low can delay the start. If the next period ends before
+a delayed estimate has started, that estimate is dropped and the newer
+period's estimate replaces it. The estimate's cycle bound assumes that
+``sts_ready`` is not held low.
 
 Partition reads and back-pressure
 ---------------------------------
@@ -309,7 +313,8 @@ reordered.
 Top registers
 -------------
 
-Registers are 32 bits. Fields not listed read as 0 and ignore writes.
+Registers are 32 bits. Fields not listed read as 0 and ignore writes. The
+top decodes all 8 bits of ``addr``.
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +381,7 @@ Registers are 32 bits. Fields not listed read as 0 and ignore writes.
      - 6:0 word pointer, 10:8 sub-word pointer (RO, cleared by a write)
    * - 0x0B
      - ``WT_DATA``
-     - WO
+     - WO, reads as 0
      - none
      - 15:0 weight ``16w + 2s``, 31:16 weight ``16w + 2s + 1``
    * - 0x0C
@@ -399,7 +404,8 @@ first ``pass_valid`` to the one in which it has decided the pass. ``EST_CYCLES``
 counts the cycles from the acceptance of the period's last beat at ``tap_valid``
 to the cycle in which ``freq_valid`` is high, or in which a flat estimate ends.
 A beat accepted at edge ``t0`` and ``freq_valid`` seen at edge ``t1`` give
-``t1 - t0``. Both hold their value until the next pass or estimate ends.
+``t1 - t0``. Both hold their value until the next pass or estimate ends. A
+pass or estimate that a restart ends leaves both unchanged.
 
 The weight table is written through ``WT_ADDR`` and ``WT_DATA``. ``w`` is the
 word pointer and ``s`` the sub-word pointer. Each ``WT_DATA`` write fills two

@@ -283,13 +283,13 @@ Interface specification. You use them as follows.
 Configuration hold
 ------------------
 
-The weight table has one port, and a pass reads it on each cycle. From the
-first beat of the last spectrum of a period whose latched ``RUN`` is 1, the
-decoder holds any write that touches the weight table, the averaging setup or
-a partition. The held packet waits at the head of the queue with
-``cfg_ready`` low, and later packets wait behind it. A packet that was
-accepted before the hold started is carried out first, and the estimate waits
-for it.
+The weight table has one port, and a pass reads it on each cycle. From one
+cycle after the first beat of the last spectrum of a period whose latched
+``RUN`` is 1, the decoder holds any write that touches the weight table, the
+averaging setup or a partition. The held packet waits at the head of the
+queue with ``cfg_ready`` low, and later packets wait behind it. A packet
+accepted at the edge that takes that beat, or at the next edge, is carried
+out before the estimate starts, and the estimate waits for it.
 
 The hold is released in three ways:
 
