@@ -212,7 +212,8 @@ Timing of an estimate
 With four lanes a pass takes at most 160 cycles, from its first ``pass_valid``
 to the decision, and the whole estimate at most 2,000 cycles from the
 period's last beat at the top's port to ``freq_valid``. With two lanes the
-bounds are 320 and 4,000.
+bounds are 320 and 4,000. The estimate's bound assumes that ``sts_ready`` is
+not held low.
 
 Configuration packets
 ---------------------
@@ -296,10 +297,14 @@ Hold or not, no write reaches the weight table while a pass reads it. A
 packet accepted at the edge that takes the first beat of the last spectrum,
 or at the next edge, is carried out before the estimate starts, and the
 estimate waits for it. Because a read waits for room at the status output,
-holding ``sts_ready`` low can delay the start. If the next period ends before
-a delayed estimate has started, that estimate is dropped and the newer
-period's estimate replaces it. The estimate's cycle bound assumes that
-``sts_ready`` is not held low.
+holding ``sts_ready`` low can delay the start. An estimate that has not
+started 256 cycles after its period's last beat is accepted is dropped. It
+ends without an update, and its hold ends. An estimate that starts therefore
+ends, with its update or its flat end, before the next period can end, so no
+period ends while an estimate is running and no period writes a set that an
+estimate reads. A period end also drops any estimate of an earlier period
+that is still pending, whatever ``RUN`` the ending period latched, and the
+ending period's own estimate (if its ``RUN`` is 1) replaces it.
 
 Partition reads and back-pressure
 ---------------------------------
@@ -405,7 +410,11 @@ counts the cycles from the acceptance of the period's last beat at ``tap_valid``
 to the cycle in which ``freq_valid`` is high, or in which a flat estimate ends.
 A beat accepted at edge ``t0`` and ``freq_valid`` seen at edge ``t1`` give
 ``t1 - t0``. Both hold their value until the next pass or estimate ends. A
-pass or estimate that a restart ends leaves both unchanged.
+pass or estimate that a restart ends, and an estimate that is dropped, leave
+both unchanged. When a restart meets the end of an estimate, that estimate's
+results (``ESTIMATES``, ``LAST_OFFSET`` and ``EST_CYCLES``, or
+``STATUS.FLAT``, ``FLAT_COUNT`` and ``EST_CYCLES``) are updated all together
+or not at all.
 
 The weight table is written through ``WT_ADDR`` and ``WT_DATA``. ``w`` is the
 word pointer and ``s`` the sub-word pointer. Each ``WT_DATA`` write fills two
@@ -474,13 +483,14 @@ same effect.
 Tap beats are ignored during reset. The first beat taken is the one sampled
 at the third rising edge at which ``rst_n`` is high again, and ``cfg_ready``
 first rises after that edge, so the first packet can be accepted at the
-fourth. A packet accepted in the cycle in which
-``rst_n`` falls, or in the next 2 cycles, can be lost, and its reply too.
-``sts_valid`` and ``freq_valid`` are low from the third edge of the reset
-until its end. After reset every register has its reset value, no period is
-open, ``freq_word`` is 0 and ``STATUS`` is 0x1. The sums and the weight table
-are not reset. The sample bus is not reset: ``smp_out`` keeps following
-``smp_in`` two cycles later through any reset.
+fourth. ``cfg_ready`` goes low after the first rising edge at which ``rst_n``
+is low, so a packet can be accepted at that edge but at no later edge of the
+reset, and that packet is discarded with no reply. ``sts_valid`` and
+``freq_valid`` are low from the third edge of the reset until its end. After
+reset every register has its reset value, no period is open, ``freq_word`` is
+0 and ``STATUS`` is 0x1. The sums and the weight table are not reset. The
+sample bus is not reset: ``smp_out`` keeps following ``smp_in`` two cycles
+later through any reset.
 
 Scan
 ----

@@ -231,18 +231,22 @@ The estimate reads one set while the next period writes the other. When that
 next period ends the sets swap, and the period after it starts to overwrite
 the set that the estimate reads. The estimate must therefore end within one
 period. With the tap at full rate a period lasts ``2^k`` spectra of 128
-cycles, which is 2,048
-cycles at ``k = 4`` against the bound of 2,000. At ``k = 3`` it would be
-1,024 cycles, so the smallest ``k`` is 4 with four lanes. With two lanes the
-bound is 4,000 cycles, which ``k = 4`` (2,048) misses and ``k = 5`` (4,096)
-meets, so the smallest ``k`` is 5. The largest ``k`` is 11, because 2^11
-spectra of at most 2^20 per bin fill a 32-bit sum without wrapping.
+cycles, which is 2,048 cycles at ``k = 4`` against the bound of 2,000. At
+``k = 3`` it would be 1,024 cycles, so the smallest ``k`` is 4 with four
+lanes. An estimate that starts 256 cycles after the last beat, the latest
+that the Interface specification allows (section Held writes), ends about
+2,040 cycles after it and still fits, because an estimate takes 1,784 cycles
+from its start (the measured 1,796 less the 12 of its first step). With two
+lanes the bound is 4,000 cycles, which ``k = 4`` (2,048) misses and
+``k = 5`` (4,096) meets, so the smallest ``k`` is 5. The largest ``k`` is 11,
+because 2^11 spectra of at most 2^20 per bin fill a 32-bit sum without
+wrapping.
 
 ``k`` is clamped to that range where it is used, not when it is written, and
 the clamped value is latched at the first beat of each period together with
 ``CTRL.RUN``. A write to ``AVG`` or ``CTRL`` therefore takes effect at the next
-period, and a period can neither change its length nor start its estimate
-late.
+period, and a period can neither change its length nor gain an estimate
+part way through.
 
 ``PASS_CYCLES`` and ``EST_CYCLES`` hold the length of the last pass and the
 last estimate, so you can read the throughput at the register port.
@@ -352,9 +356,8 @@ At the fourth edge every register at both levels is in reset. Neither level
 leaves reset before the other has entered it, so no pulse in flight between
 them survives the reset. The clock gate adds no edge, because its latch passes
 the held-open enable in the low phase before the register's first reset edge.
-The same two top stages set the windows that the Interface specification gives
-for the first beat and packet after reset and for packets lost when ``rst_n``
-falls.
+The same two top stages set the window that the Interface specification
+gives for the first beat and packet after reset.
 
 The sums and the weight table are not reset. After power-up or scan shift you
 load the whole table before you set ``RUN``, and the first period's first
