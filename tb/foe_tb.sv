@@ -462,6 +462,43 @@ module foe_tb;
     stim.send(pkt);
   endtask
 
+  // Offer a packet so that it is taken a number of edges from a queued beat,
+  // the one with later items behind it, where the offset may be negative
+  task automatic offer_near_beat(logic [63:0] pkt, int offset, int later);
+    int valid_edge;
+    while (stim.tap_left() - later + offset > 64) tick();
+    valid_edge = stim.tap_left() - later + 1 + offset;
+    chk.plan_check(valid_edge >= 2, "offer too early for the queue");
+    tick(valid_edge - 2);
+    chk.plan_check(stim.cfg_left() == 0 && chk.cfg_accepted == stim.cfg_pushed,
+                   "packet queue busy at an exact offer");
+    stim.send(pkt);
+  endtask
+
+  // Offer a packet so that it is taken at a given edge of the monitor
+  task automatic offer_at_edge(logic [63:0] pkt, longint target_edge);
+    chk.plan_check(chk.cycle <= target_edge - 2, $sformatf("edge %0d already passed at %0d", target_edge, chk.cycle));
+    while (chk.cycle < target_edge - 2) tick();
+    chk.plan_check(stim.cfg_left() == 0 && chk.cfg_accepted == stim.cfg_pushed && cfg_ready === 1'b1,
+                   "packet queue busy at an exact offer");
+    stim.send(pkt);
+    tick(2);
+    chk.plan_check(chk.last_accept_cycle == target_edge, $sformatf("packet taken at %0d, not %0d", chk.last_accept_cycle,
+                   target_edge));
+  endtask
+
+  // Raise sts_ready so that the block first sees it high at a given edge
+  task automatic release_status_at(longint target_edge);
+    chk.plan_check(chk.cycle <= target_edge - 2, $sformatf("release edge %0d already passed at %0d", target_edge, chk.cycle));
+    while (chk.cycle < target_edge - 2) tick();
+    sts_ready_mode = READY_HIGH;
+    chk.suspend_deadlines(1'b0);
+  endtask
+
+  task automatic wait_periods(int count);
+    while (chk.periods_completed < count) tick();
+  endtask
+
   // ---------------------------------------------------------------------
   // Tests
   // ---------------------------------------------------------------------
@@ -1394,6 +1431,318 @@ module foe_tb;
     read_all_registers();
   endtask
 
+  // Estimates delayed by a read that waits for room at the status output
+  task automatic test_late_estimate();
+    prologue("rolloff");
+    late_overlap();
+    late_drop();
+    read_all_registers();
+  endtask
+
+  // Period P's estimate starts only when sts_ready rises, and periods P+1 and
+  // P+2 follow at full rate, so that P+2 overwrites P's set while P's
+  // estimate could still read it. P may give the word of its own sums or
+  // none, and P+1 and P+2 must give theirs.
+  task automatic late_overlap();
+    int releases [4] = '{600, 1000, 1373, 1900};
+    real centre = 471.25;
+    int period_beats = (1 << k_min) * BEATS;
+    set_run(1'b1);
+
+    for (int i = 0; i < 4; i++) begin
+      int completed = chk.periods_completed;
+      int updates_before = chk.updates();
+      int dropped_before = chk.estimates_dropped;
+      int errors_before = chk.errors;
+      longint last_beat;
+      longint read_edge;
+      chk.follow_on = 1'b0;
+
+      // Queue P, P+1 600 bins above and P+2 700 bins below
+      stim.clear_plan();
+      stim.plan_noise = 1;
+      stim.add_bump(centre, 300.0);
+      stim.push_spectra(1 << k_min);
+      stim.clear_plan();
+      stim.plan_noise = 1;
+      stim.add_bump(centre + 600.0, 300.0);
+      stim.push_spectra(1 << k_min);
+      stim.clear_plan();
+      stim.plan_noise = 1;
+      stim.add_bump(centre - 700.0, 300.0);
+      stim.push_spectra(1 << k_min);
+      chk.next_fate = FATE_MAY_DROP;
+
+      // Take two reads 200 cycles before P's last spectrum with sts_ready low,
+      // so that the second one waits at the head of the queue
+      wait_tap_left(2 * period_beats + 327 + 100);
+      sts_ready_mode = READY_LOW;
+      chk.suspend_deadlines(1'b1);
+      offer_near_beat(stim.read_packet(0, REG_ID), -327, 2 * period_beats);
+      void'(stim.read_reg(0, REG_CTRL));
+      wait_packets();
+      read_edge = chk.last_accept_cycle - 1;
+
+      // Release sts_ready a set time after P's last beat
+      wait_periods(completed + 1);
+      last_beat = chk.last_end_cycle;
+      chk.note($sformatf("period %0d ended at %0d, reads taken %0d and %0d edges before, sts_ready high from %0d (+%0d)",
+                         chk.periods_completed, last_beat, last_beat - read_edge, last_beat - read_edge - 1,
+                         last_beat + releases[i], releases[i]));
+      release_status_at(last_beat + releases[i]);
+      wait_quiet();
+
+      chk.plan_check(chk.periods_completed == completed + 3, "three periods not complete");
+      chk.note($sformatf("release at last beat + %0d: %0d updates, %0d estimates dropped, %0d errors", releases[i],
+                         chk.updates() - updates_before, chk.estimates_dropped - dropped_before,
+                         chk.errors - errors_before));
+    end
+  endtask
+
+  // A delayed estimate that the next period's end must drop, where that
+  // period latched RUN at 0. P's carrier is at -269.75 bins and P+1's at
+  // 330.25 bins with four times the power, so that the two shifts differ.
+  task automatic late_drop();
+    int releases [3] = '{100, 300, 500};
+    int period_beats = (1 << k_min) * BEATS;
+
+    for (int i = 0; i < 3; i++) begin
+      int completed = chk.periods_completed;
+      int updates_before = chk.updates();
+      int errors_before = chk.errors;
+      longint last_beat;
+      set_run(1'b1);
+      chk.follow_on = 1'b0;
+
+      // Queue P and P+1, then stop the tap
+      stim.clear_plan();
+      stim.plan_noise = 1;
+      stim.add_bump(-269.75, 200.0);
+      stim.push_spectra(1 << k_min);
+      stim.clear_plan();
+      stim.plan_noise = 1;
+      stim.add_bump(330.25, 400.0);
+      stim.push_spectra(1 << k_min);
+      chk.next_fate = FATE_MUST_DROP;
+
+      // Clear RUN in P's first spectrum, so that only P+1 latches 0
+      wait_tap_left(2 * period_beats - 60);
+      stim.write_reg(0, REG_CTRL, 32'h0);
+      wait_packets();
+
+      // Take two reads 200 cycles before P's last spectrum with sts_ready low
+      wait_tap_left(period_beats + 327 + 100);
+      sts_ready_mode = READY_LOW;
+      chk.suspend_deadlines(1'b1);
+      offer_near_beat(stim.read_packet(0, REG_ID), -327, period_beats);
+      void'(stim.read_reg(0, REG_CTRL));
+      wait_packets();
+
+      // Release sts_ready a set time after P+1's last beat
+      wait_periods(completed + 2);
+      last_beat = chk.last_end_cycle;
+      chk.note($sformatf("period %0d ended at %0d with RUN latched 0, sts_ready high from %0d (last beat + %0d)",
+                         chk.periods_completed, last_beat, last_beat + releases[i], releases[i]));
+      release_status_at(last_beat + releases[i]);
+      wait_quiet();
+      chk.plan_check(chk.pending_count() == 0, "an estimate still due");
+      chk.note($sformatf("release at last beat + %0d: %0d updates, %0d errors", releases[i],
+                         chk.updates() - updates_before, chk.errors - errors_before));
+    end
+  endtask
+
+  // A restart that meets the end of an update or of a flat estimate. The
+  // registers must show the whole end or none of it, EST_CYCLES included.
+  task automatic test_restart_update();
+    int flat_cycles;
+    int update_cycles;
+    int flats_before;
+    int updates_before;
+    logic [31:0] value;
+    prologue("rolloff");
+    set_run(1'b1);
+    flats_before = chk.flats_seen;
+    updates_before = chk.updates();
+
+    // Measure a flat estimate and an update, undisturbed
+    stim.clear_plan();
+    stim.push_spectra(1 << k_min);
+    stim.clear_plan();
+    stim.plan_noise = 1;
+    stim.add_bump(150.3, 300.0);
+    stim.push_spectra(1 << k_min);
+    while (chk.flats_seen == flats_before) tick();
+    read_value(0, REG_EST_CYCLES, value);
+    flat_cycles = int'(value[15:0]);
+    wait_updates(updates_before + 1);
+    check_lengths();
+    update_cycles = chk.last_est_cycles;
+    wait_quiet();
+    chk.plan_check(flat_cycles > 0 && flat_cycles < update_cycles, $sformatf("flat estimate of %0d cycles",
+                   flat_cycles));
+    chk.note($sformatf("flat estimate %0d cycles, update %0d cycles", flat_cycles, update_cycles));
+
+    // Restart taken 1 to 4 edges before freq_valid of an update that follows a flat estimate
+    for (int edges = 1; edges <= 4; edges++) begin
+      int completed = chk.periods_completed;
+      int updates_before = chk.updates();
+      logic [15:0] estimates_before;
+      logic [23:0] offset_before;
+      logic [31:0] estimates;
+      logic [31:0] last_offset;
+      logic [31:0] est_cycles;
+      logic [31:0] freq;
+      longint last_beat;
+      bit updated;
+
+      stim.clear_plan();
+      stim.push_spectra(1 << k_min);
+      stim.clear_plan();
+      stim.plan_noise = 1;
+      stim.add_bump(-300.6 + 91.7 * real'(edges), 300.0);
+      stim.push_spectra(1 << k_min);
+      wait_periods(completed + 2);
+      last_beat = chk.last_end_cycle;
+      estimates_before = chk.regs.estimates;
+      offset_before = chk.regs.last_offset;
+      read_value(0, REG_EST_CYCLES, est_cycles);
+      if (est_cycles != flat_cycles) begin
+        chk.fail($sformatf("EST_CYCLES reads %0d after a flat estimate, %0d before", est_cycles, flat_cycles));
+      end
+
+      chk.arm_restart_race();
+      offer_at_edge(stim.make_packet(OP_RESTART, 4'd0, 8'h00, 16'h0, 32'h0), last_beat + update_cycles - edges);
+      tick(20);
+      updated = chk.updates() > updates_before;
+      read_value(0, REG_ESTIMATES, estimates);
+      read_value(0, REG_LAST_OFFSET, last_offset);
+      read_value(0, REG_EST_CYCLES, est_cycles);
+      read_value(0, REG_FREQ, freq);
+      chk.note($sformatf("restart %0d edges before freq_valid: %0s, ESTIMATES %0d, LAST_OFFSET %06h, EST_CYCLES %0d, FREQ %06h",
+                         edges, updated ? "freq_valid" : "no freq_valid", estimates, last_offset, est_cycles, freq));
+      if (updated) begin
+        if (estimates[15:0] != estimates_before + 16'd1 || last_offset[23:0] != chk.last_update.offset ||
+            est_cycles != chk.last_est_cycles) begin
+          chk.fail($sformatf("restart %0d edges before freq_valid: freq_valid pulsed, ESTIMATES %0d (was %0d), LAST_OFFSET %06h (update %06h), EST_CYCLES %0d where the update took %0d",
+                             edges, estimates, estimates_before, last_offset, chk.last_update.offset, est_cycles,
+                             chk.last_est_cycles));
+        end
+      end else begin
+        if (estimates[15:0] != estimates_before || last_offset[23:0] != offset_before ||
+            est_cycles != flat_cycles) begin
+          chk.fail($sformatf("restart %0d edges before freq_valid: no freq_valid, but ESTIMATES %0d (was %0d), LAST_OFFSET %06h (was %06h), EST_CYCLES %0d (was %0d)",
+                             edges, estimates, estimates_before, last_offset, offset_before, est_cycles,
+                             flat_cycles));
+        end
+      end
+      if (freq != 0) chk.fail($sformatf("FREQ reads %06h after a restart", freq));
+      wait_quiet();
+    end
+
+    // Restart taken 1 to 4 edges before the end of a flat estimate that follows an update
+    for (int edges = 1; edges <= 4; edges++) begin
+      int completed = chk.periods_completed;
+      int updates_before = chk.updates();
+      logic [15:0] flats_before;
+      logic [31:0] flat_count;
+      logic [31:0] status;
+      logic [31:0] est_cycles;
+      longint last_beat;
+      bit counted;
+
+      stim.write_reg(0, REG_STATUS, 32'h0000_0004);
+      wait_packets();
+      flats_before = chk.regs.flat_count;
+      stim.clear_plan();
+      stim.plan_noise = 1;
+      stim.add_bump(412.9 - 53.1 * real'(edges), 300.0);
+      stim.push_spectra(1 << k_min);
+      stim.clear_plan();
+      stim.push_spectra(1 << k_min);
+      wait_periods(completed + 2);
+      last_beat = chk.last_end_cycle;
+      chk.plan_check(chk.updates() == updates_before + 1, "no update ahead of the flat period");
+
+      chk.arm_restart_race();
+      offer_at_edge(stim.make_packet(OP_RESTART, 4'd0, 8'h00, 16'h0, 32'h0), last_beat + flat_cycles - edges);
+      tick(20);
+      read_value(0, REG_FLAT_COUNT, flat_count);
+      read_value(0, REG_STATUS, status);
+      read_value(0, REG_EST_CYCLES, est_cycles);
+      counted = flat_count[15:0] != flats_before;
+      chk.note($sformatf("restart %0d edges before the flat end: FLAT_COUNT %0d, STATUS.FLAT %0d, EST_CYCLES %0d",
+                         edges, flat_count, status[ST_FLAT], est_cycles));
+      if (counted) begin
+        if (flat_count[15:0] != flats_before + 16'd1 || !status[ST_FLAT] || est_cycles != flat_cycles) begin
+          chk.fail($sformatf("restart %0d edges before the flat end: FLAT_COUNT %0d (was %0d), STATUS.FLAT %0d, EST_CYCLES %0d where the flat estimate takes %0d",
+                             edges, flat_count, flats_before, status[ST_FLAT], est_cycles, flat_cycles));
+        end
+      end else if (status[ST_FLAT] || est_cycles != chk.last_est_cycles) begin
+        chk.fail($sformatf("restart %0d edges before the flat end: FLAT_COUNT %0d unchanged, but STATUS.FLAT %0d, EST_CYCLES %0d (was %0d)",
+                           edges, flat_count, status[ST_FLAT], est_cycles, chk.last_est_cycles));
+      end
+      chk.resolve_flat_race(counted);
+      wait_quiet();
+    end
+    read_all_registers();
+  endtask
+
+  // cfg_ready and sts_valid through resets of 4 to 9 edges. A stream of LOOP
+  // writes keeps cfg_valid high, and a reply waits at the status output.
+  task automatic test_reset_ready();
+    prologue("sine");
+    for (int low_edges = 4; low_edges <= 9; low_edges++) begin
+      int waited = 0;
+      longint first_low;
+
+      // Leave a reply at the status output with sts_ready low
+      sts_ready_mode = READY_LOW;
+      tick(2);
+      void'(stim.read_reg(0, REG_ID));
+      while (sts_valid !== 1'b1 && waited < 100) begin
+        tick();
+        waited++;
+      end
+      chk.plan_check(sts_valid === 1'b1, "no reply waiting at the status output");
+
+      // Start the write stream
+      for (int i = 0; i < 40; i++) stim.write_reg(0, REG_LOOP, 32'(i % 16));
+      tick(8);
+      chk.plan_check(cfg_valid === 1'b1 && cfg_ready === 1'b1, "write stream not flowing");
+
+      // Edge e of the reset is the next rising edge at each step
+      rst_n = 1'b0;
+      first_low = chk.cycle + 1;
+      for (int e = 0; e < low_edges; e++) begin
+        if (e == 1) sts_ready_mode = READY_HIGH;
+        if (e >= 1 && cfg_ready !== 1'b0) begin
+          chk.fail($sformatf("cfg_ready high at edge %0d, edge a%0d of a %0d-edge reset (rst_n low since %0d)%0s",
+                             chk.cycle + 1, e, low_edges, first_low,
+                             cfg_valid === 1'b1 ? ", so a packet is handshaken in reset and lost" : ""));
+        end
+        if (e >= 3 && sts_valid !== 1'b0) begin
+          chk.fail($sformatf("sts_valid high at edge %0d, edge a%0d of a %0d-edge reset", chk.cycle + 1, e,
+                             low_edges));
+        end
+        tick();
+      end
+
+      // The first packet is taken at the fourth edge with rst_n high
+      rst_n = 1'b1;
+      for (int e = 0; e < 4; e++) begin
+        bit handshake = cfg_valid === 1'b1 && cfg_ready === 1'b1;
+        if (e < 3 && handshake) chk.fail($sformatf("packet taken at edge %0d, edge %0d after release", chk.cycle + 1, e));
+        if (e == 3 && !handshake) chk.fail($sformatf("no packet taken at edge %0d, the fourth with rst_n high",
+                                                     chk.cycle + 1));
+        tick();
+      end
+      chk.note($sformatf("reset of %0d edges from %0d, first packet after it taken at %0d (release %0d)", low_edges,
+                         first_low, chk.last_accept_cycle, release_cycle));
+      settle();
+    end
+    read_all_registers();
+  endtask
+
   // Weights that send the search for a bin at 0 to one end of the range
   task automatic seam_weights(bit upper);
     logic [15:0] table_words [BINS];
@@ -1480,9 +1829,18 @@ module foe_tb;
       "offsets": test_offsets();
       "sof": test_sof();
       "hold": test_hold();
-      "reset": test_reset();
-      "restart": test_restart();
-      "backpressure": test_backpressure();
+      "reset": begin
+        test_reset();
+        test_reset_ready();
+      end
+      "restart": begin
+        test_restart();
+        test_restart_update();
+      end
+      "backpressure": begin
+        test_backpressure();
+        test_late_estimate();
+      end
       "flat": test_flat();
       "mask": test_mask();
       "gap": test_gap();

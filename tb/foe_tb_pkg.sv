@@ -10,6 +10,15 @@ package foe_tb_pkg;
   localparam int LAG = 24;
   localparam int MAX_ERRORS = 20;
 
+  // An update seen up to this many edges after a restart was taken may have
+  // ended before the restart reached the units (two edges in the design)
+  localparam int RACE_EDGES = 4;
+
+  // What a due estimate may do
+  localparam int FATE_DUE = 0;
+  localparam int FATE_MAY_DROP = 1;
+  localparam int FATE_MUST_DROP = 2;
+
   typedef struct {
     bit valid;
     bit sof;
@@ -21,6 +30,7 @@ package foe_tb_pkg;
     int period;
     longint last_beat_cycle;
     longint deadline;
+    int fate;
   } pending_t;
 
   typedef struct {
@@ -242,6 +252,12 @@ package foe_tb_pkg;
       return tag;
     endfunction
 
+    function logic [63:0] read_packet(int target, logic [7:0] addr);
+      int tag = int'(next_tag);
+      next_tag++;
+      return make_packet(OP_READ, 4'(target), addr, 16'(tag), 32'(below(1 << 30)));
+    endfunction
+
     function void restart();
       send(make_packet(OP_RESTART, 4'd0, 8'(below(256)), 16'(below(65536)), 32'(below(1 << 30))));
     endfunction
@@ -299,6 +315,17 @@ package foe_tb_pkg;
     logic [23:0] grace_freq;
     longint grace_until;
     bit deadlines_suspended;
+    longint last_end_cycle;
+    int next_fate;
+    int estimates_dropped;
+    bit race_armed;
+    bit race_open;
+    longint race_until;
+    pending_t race_entry;
+    logic [23:0] race_y;
+    logic [23:0] race_integrator;
+    bit flat_unknown;
+    bit follow_on;
 
     function new(string name);
       test_name = name;
@@ -340,6 +367,16 @@ package foe_tb_pkg;
       grace_freq = '0;
       grace_until = 0;
       deadlines_suspended = 1'b0;
+      last_end_cycle = 0;
+      next_fate = FATE_DUE;
+      estimates_dropped = 0;
+      race_armed = 1'b0;
+      race_open = 1'b0;
+      race_until = 0;
+      race_y = '0;
+      race_integrator = '0;
+      flat_unknown = 1'b0;
+      follow_on = 1'b0;
       record_snapshot(1'b1);
     endfunction
 
@@ -379,12 +416,21 @@ package foe_tb_pkg;
       record_snapshot(1'b1);
     endfunction
 
+    // A flat end that met a restart leaves FLAT_COUNT and STATUS.FLAT open
+    // until the test has read which came first
+    function read_t read_top(logic [7:0] addr);
+      read_t r = regs.read_top(addr);
+      if (flat_unknown && addr == REG_FLAT_COUNT) r.care = '0;
+      if (flat_unknown && addr == REG_STATUS) r.care[ST_FLAT] = 1'b0;
+      return r;
+    endfunction
+
     // Register history for reads that race port events
     function void record_snapshot(bit by_packet);
       snapshot_t entry;
       bit differs = by_packet || history.size() == 0;
       for (int a = 0; a < 16; a++) begin
-        read_t r = regs.read_top(8'(a));
+        read_t r = read_top(8'(a));
         entry.value[a] = r.value;
         entry.care[a] = r.care;
         if (!differs && (history[$].value[a] != r.value || history[$].care[a] != r.care)) differs = 1'b1;
@@ -441,6 +487,16 @@ package foe_tb_pkg;
 
     function void restart();
       tracker.drop();
+      if (race_armed && pending.size() > 0) begin
+        race_open = 1'b1;
+        race_entry = pending[0];
+        race_until = cycle + RACE_EDGES;
+        race_y = loop_filter.y;
+        race_integrator = loop_filter.integrator;
+        if (race_entry.est.flat) flat_unknown = 1'b1;
+        note($sformatf("restart meets the end of period %0d's estimate, either may come first", race_entry.period));
+      end
+      race_armed = 1'b0;
       if (pending.size() > 0) begin
         note($sformatf("restart drops the estimate of period %0d, partial sums unknown until the next estimate ends",
                        pending[0].period));
@@ -478,7 +534,7 @@ package foe_tb_pkg;
       end else if (op == OP_READ) begin
         reply_t entry;
         read_t r;
-        if (target == 0) r = regs.read_top(addr);
+        if (target == 0) r = read_top(addr);
         else r = regs.read_partition(int'(target) - 1, addr[4:0], estimator);
         entry.tag = tag;
         entry.target = target;
@@ -565,6 +621,7 @@ package foe_tb_pkg;
 
       if (ev.completed) begin
         periods_completed++;
+        last_end_cycle = cycle;
         regs.no_period = 1'b0;
         hold_period_open = 1'b0;
         if (ev.run) begin
@@ -573,6 +630,12 @@ package foe_tb_pkg;
           p.period = periods_completed;
           p.last_beat_cycle = cycle;
           p.deadline = cycle + est_bound;
+          p.fate = next_fate;
+          next_fate = FATE_DUE;
+          if (follow_on) begin
+            p.fate = FATE_MAY_DROP;
+            p.deadline = cycle + 2 * est_bound;
+          end
           pending.push_back(p);
           estimator.partial_sums.expect_passes(p.est);
           regs.busy = 1'b1;
@@ -586,10 +649,76 @@ package foe_tb_pkg;
       end
     endfunction
 
+    // Word that an update of a due estimate would give, the filter left as it is
+    function logic [23:0] word_of(estimate_t est, logic [23:0] y, logic [23:0] integrator);
+      foe_loop_filter trial = new();
+      trial.y = y;
+      trial.integrator = integrator;
+      return trial.update(est.offset, regs.loop_reg);
+    endfunction
+
+    function bit own_word(int index, logic [23:0] freq_word);
+      if (index >= pending.size() || pending[index].est.flat) return 1'b0;
+      return freq_word === word_of(pending[index].est, loop_filter.y, loop_filter.integrator);
+    endfunction
+
+    // Drop a due estimate that never gave an update
+    function void drop_estimate(string reason);
+      note($sformatf("estimate of period %0d dropped (%0s)", pending[0].period, reason));
+      estimates_dropped++;
+      void'(pending.pop_front());
+      estimator.partial_sums.lose();
+    endfunction
+
     function void take_freq_valid(logic [23:0] freq_word);
       pending_t p;
       logic [23:0] expected;
       int cycles;
+      if (pending.size() == 0 && race_open && !race_entry.est.flat && cycle <= race_until) begin
+        take_race_update(freq_word);
+        return;
+      end
+
+      // Settle the estimates that may or must be dropped ahead of this one
+      while (pending.size() > 0 && pending[0].fate != FATE_DUE && !(pending[0].fate == FATE_MAY_DROP &&
+             own_word(0, freq_word))) begin
+        if (own_word(1, freq_word)) begin
+          drop_estimate($sformatf("the update is period %0d's", pending[1].period));
+          continue;
+        end
+        p = pending.pop_front();
+        if (p.fate == FATE_MUST_DROP) begin
+          fail($sformatf("period %0d: freq_valid with freq_word %06h (%0s bins), where its estimate, not started 192 cycles after its last beat and overtaken by the next period's end, must be dropped",
+                         p.period, freq_word, fixed_bins(freq_word)));
+        end else if (pending.size() > 0) begin
+          fail($sformatf("period %0d: freq_word %06h (%0s bins) is neither the word of its own sums %06h (%0s bins) nor period %0d's %06h",
+                         p.period, freq_word, fixed_bins(freq_word), word_of(p.est, loop_filter.y,
+                         loop_filter.integrator), fixed_bins(p.est.offset), pending[0].period,
+                         word_of(pending[0].est, loop_filter.y, loop_filter.integrator)));
+        end else begin
+          fail($sformatf("period %0d: freq_word %06h (%0s bins) is not the word of its own sums %06h (%0s bins)",
+                         p.period, freq_word, fixed_bins(freq_word), word_of(p.est, loop_filter.y,
+                         loop_filter.integrator), fixed_bins(p.est.offset)));
+        end
+        estimator.partial_sums.lose();
+        loop_filter.y = freq_word;
+        regs.count_update(freq_word, freq_word);
+
+        // Take the estimates behind it, and those of the periods still to
+        // end, late or not at all until the test clears follow_on, so that
+        // the delay this update caused does not fail them again
+        follow_on = 1'b1;
+        foreach (pending[i]) begin
+          pending[i].fate = FATE_MAY_DROP;
+          pending[i].deadline = cycle + 2 * est_bound;
+        end
+        if (pending.size() == 0) begin
+          regs.busy = 1'b0;
+          end_hold();
+        end
+        return;
+      end
+
       if (pending.size() == 0) begin
         fail($sformatf("freq_valid with no estimate due, freq_word %06h", freq_word));
         return;
@@ -610,8 +739,9 @@ package foe_tb_pkg;
                        expected, p.est.offset, p.est.b, p.est.f));
         loop_filter.y = freq_word;
       end
-      if (cycles > est_bound) fail($sformatf("period %0d: estimate took %0d cycles, bound %0d", p.period, cycles,
-                                             est_bound));
+      if (cycles > est_bound && p.fate == FATE_DUE) begin
+        fail($sformatf("period %0d: estimate took %0d cycles, bound %0d", p.period, cycles, est_bound));
+      end
       last_est_cycles = cycles;
       if (cycles > max_est_cycles) max_est_cycles = cycles;
       last_update = p.est;
@@ -621,6 +751,43 @@ package foe_tb_pkg;
       end_hold();
       note($sformatf("period %0d freq_word %06h (%0s bins) %0d cycles after its last beat, checked", p.period,
                      freq_word, fixed_bins(freq_word), cycles));
+    endfunction
+
+    // An update that ended just before a restart acted, computed from the
+    // filter as the restart found it. The restart then clears the word.
+    function void take_race_update(logic [23:0] freq_word);
+      logic [23:0] expected = word_of(race_entry.est, race_y, race_integrator);
+      int cycles = int'(cycle - race_entry.last_beat_cycle);
+      checks_freq++;
+      if (freq_word !== expected) begin
+        fail($sformatf("period %0d: freq_word %06h next to a restart, model %06h", race_entry.period, freq_word,
+                       expected));
+      end
+      last_est_cycles = cycles;
+      last_update = race_entry.est;
+      updates_seen++;
+      regs.count_update(race_entry.est.offset, expected);
+      regs.freq = '0;
+      grace_freq = freq_word;
+      grace_until = cycle + RACE_EDGES;
+      race_open = 1'b0;
+      note($sformatf("period %0d freq_word %06h %0d cycles after its last beat, %0d edges after the restart was taken",
+                     race_entry.period, freq_word, cycles, cycle - last_restart_cycle));
+    endfunction
+
+    function void arm_restart_race();
+      race_armed = 1'b1;
+    endfunction
+
+    // The test has read whether the flat end came before the restart
+    function void resolve_flat_race(bit counted);
+      if (counted) begin
+        flats_seen++;
+        regs.count_flat();
+      end
+      flat_unknown = 1'b0;
+      race_open = 1'b0;
+      record_snapshot(1'b1);
     endfunction
 
     // Settle the partial sums on pass 11 of an ended estimate, and let the
@@ -633,7 +800,19 @@ package foe_tb_pkg;
     // Flat estimates end unseen, so they are taken at their deadline
     function void check_deadlines();
       estimate_t estimate_ended;
+      if (race_open && !race_entry.est.flat && cycle > race_until) begin
+        note($sformatf("no update of period %0d, the restart came first", race_entry.period));
+        race_open = 1'b0;
+      end
       if (deadlines_suspended || pending.size() == 0 || cycle <= pending[0].deadline) return;
+      if (pending[0].fate != FATE_DUE) begin
+        drop_estimate("no freq_valid by its deadline");
+        if (pending.size() == 0) begin
+          regs.busy = 1'b0;
+          end_hold();
+        end
+        return;
+      end
       estimate_ended = pending[0].est;
       if (pending[0].est.flat) begin
         note($sformatf("period %0d flat, no freq_valid, as expected", pending[0].period));
