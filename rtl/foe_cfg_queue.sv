@@ -3,6 +3,7 @@
 module foe_cfg_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        cfg_valid,
   input  logic [63:0] cfg_data,
   output logic        cfg_ready,
@@ -18,6 +19,8 @@ module foe_cfg_queue (
   logic [1:0][63:0] entry_q;
   logic [1:0]       late_q;
   logic [1:0]       count_q;
+  logic             open_q;
+  logic             ready_q;
   logic             read_q;
   logic             write_q;
   logic             hold_q;
@@ -56,13 +59,20 @@ module foe_cfg_queue (
     end
   end
 
-  // Keep cfg_ready in a register, low when full or when the head is held
+  // Close the port one edge after rst_n falls, since the queue's own reset acts two edges later
+  always_ff @(posedge clk) begin
+    open_q <= port_rst_n;
+  end
+
+  assign cfg_ready = ready_q & open_q;
+
+  // Keep the ready in a register, low when full or when the head is held
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_q <= 2'd0;
       read_q <= 1'b0;
       write_q <= 1'b0;
-      cfg_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
       count_q <= count_next;
       if (pop) begin
@@ -71,7 +81,7 @@ module foe_cfg_queue (
       if (push) begin
         write_q <= ~write_q;
       end
-      cfg_ready <= (count_next != 2'd2) & ~(block & ~pop);
+      ready_q <= (count_next != 2'd2) & ~(block & ~pop);
     end
   end
 

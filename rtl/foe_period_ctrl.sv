@@ -27,6 +27,10 @@ module foe_period_ctrl (
   output logic [15:0]    estimate_cycles
 );
 
+  // Drop an estimate that cannot start by then, so that it ends before the next period can end
+  // (2,048 cycles at the least) and within the 2,000-cycle bound, since it takes 1,784 cycles
+  localparam logic [15:0] START_LIMIT = 16'd192;
+
   logic            open_q;
   logic [6:0]      beat_q;
   logic            first_q;
@@ -58,6 +62,7 @@ module foe_period_ctrl (
   logic [4:0]      msb_01;
   logic [4:0]      msb_23;
   logic [4:0]      msb_max;
+  logic            start_late;
   logic            start_now;
 
   // Check the beat against the counters
@@ -162,7 +167,7 @@ module foe_period_ctrl (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || restart || period_end_run) begin
+    if (!rst_n || restart || period_end) begin
       msb_seen_q <= 4'd0;
     end else begin
       msb_seen_q <= msb_seen_q | msb_valid;
@@ -179,15 +184,16 @@ module foe_period_ctrl (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || restart || period_end_run) begin
+    if (!rst_n || restart || period_end) begin
       msb_all_q <= 1'b0;
     end else begin
       msb_all_q <= &msb_seen_q;
     end
   end
 
-  // Start the estimate once the sums are complete and no early write is in flight
-  assign start_now = pending_q & msb_all_q & ~running_q & drained & ~restart;
+  // Start the estimate once the sums are complete and no early write is in flight, or drop it
+  assign start_late = pending_q & (count_q >= START_LIMIT);
+  assign start_now = pending_q & msb_all_q & ~running_q & drained & ~restart & ~period_end & ~start_late;
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
@@ -196,9 +202,9 @@ module foe_period_ctrl (
       start <= 1'b0;
     end else begin
       start <= start_now;
-      if (period_end_run) begin
-        pending_q <= 1'b1;
-      end else if (start_now) begin
+      if (period_end) begin
+        pending_q <= run_q;
+      end else if (start_now || start_late) begin
         pending_q <= 1'b0;
       end
       if (start_now) begin
@@ -224,7 +230,7 @@ module foe_period_ctrl (
   always_ff @(posedge clk) begin
     if (period_end_run) begin
       count_q <= 16'd1;
-    end else if ((pending_q || running_q) && count_q != 16'hFFFF) begin
+    end else if (pending_q || running_q) begin
       count_q <= count_q + 16'd1;
     end
   end
@@ -232,8 +238,15 @@ module foe_period_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       estimate_cycles <= 16'd0;
-    end else if (estimate_end && running_q && !restart) begin
-      estimate_cycles <= (count_q == 16'hFFFF) ? count_q : count_q + 16'd1;
+    end else if (estimate_end && running_q) begin
+      estimate_cycles <= count_q + 16'd1;
+    end
+  end
+
+  // Check that no period ends while an estimate still runs, once the reset has acted
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(period_end && running_q && !estimate_end));
     end
   end
 

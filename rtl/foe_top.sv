@@ -265,6 +265,7 @@ module foe_top (
   foe_cfg_queue u_cfg_queue (
     .clk           (clk),
     .rst_n         (rst_sync_n),
+    .port_rst_n    (rst_n),
     .cfg_valid     (cfg_valid),
     .cfg_data      (cfg_data),
     .cfg_ready     (cfg_ready),
