@@ -212,8 +212,7 @@ Timing of an estimate
 With four lanes a pass takes at most 160 cycles, from its first ``pass_valid``
 to the decision, and the whole estimate at most 2,000 cycles from the
 period's last beat at the top's port to ``freq_valid``. With two lanes the
-bounds are 320 and 4,000. The estimate's bound assumes that ``sts_ready`` is
-not held low.
+bounds are 320 and 4,000.
 
 Configuration packets
 ---------------------
@@ -298,7 +297,7 @@ packet accepted at the edge that takes the first beat of the last spectrum,
 or at the next edge, is carried out before the estimate starts, and the
 estimate waits for it. Because a read waits for room at the status output,
 holding ``sts_ready`` low can delay the start. An estimate that has not
-started 256 cycles after its period's last beat is accepted is dropped. It
+started 192 cycles after its period's last beat is accepted is dropped. It
 ends without an update, and its hold ends. An estimate that starts therefore
 ends, with its update or its flat end, before the next period can end, so no
 period ends while an estimate is running and no period writes a set that an

@@ -233,10 +233,10 @@ the set that the estimate reads. The estimate must therefore end within one
 period. With the tap at full rate a period lasts ``2^k`` spectra of 128
 cycles, which is 2,048 cycles at ``k = 4`` against the bound of 2,000. At
 ``k = 3`` it would be 1,024 cycles, so the smallest ``k`` is 4 with four
-lanes. An estimate that starts 256 cycles after the last beat, the latest
-that the Interface specification allows (section Held writes), ends about
-2,040 cycles after it and still fits, because an estimate takes 1,784 cycles
-from its start (the measured 1,796 less the 12 of its first step). With two
+lanes. An estimate takes 1,784 cycles from its start (the measured 1,796
+less the 12 cycles before it started), so one that starts 192 cycles after
+the last beat, the latest that the Interface specification allows (section
+Held writes), still ends within the bound. With two
 lanes the bound is 4,000 cycles, which ``k = 4`` (2,048) misses and
 ``k = 5`` (4,096) meets, so the smallest ``k`` is 5. The largest ``k`` is 11,
 because 2^11 spectra of at most 2^20 per bin fill a 32-bit sum without
