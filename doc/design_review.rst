@@ -172,10 +172,13 @@ document, section Runs.
      - A packet handshaken just after ``rst_n`` falls is lost, because the
        registered ``cfg_ready`` cannot follow ``rst_n`` in the same cycle.
      - Minor
-     - The Interface specification states the window in which a packet can
-       be lost.
+     - ``cfg_ready`` is gated with ``rst_n`` registered once, so no packet
+       is accepted after the first reset edge. The Interface specification
+       states that a packet accepted at that edge is discarded.
      - Testbench run ``test=reset``, with resets in each cycle of a
-       handshake, pass on both revisions (sign-off testbench, run r15)
+       handshake and resets of 4 to 9 edges under a stream of writes, pass
+       on both revisions (bench.sh on the RTL of this change; the layout
+       run that carries it has not finished)
    * - 17
      - With ``sts_ready`` held low, the reply to a partition read could be
        lost.

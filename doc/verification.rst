@@ -58,22 +58,30 @@ Design review.
        and ``RUN`` changed inside a period, ``AVG`` written 0 to 15.
      - 5, 14, 18, A, B
    * - ``reset``
-     - 62,700
+     - 65,400
      - A 4-cycle reset after registers were moved from their reset values,
        the first beat and packet after it, resets during an estimate and at
        offsets 0 to 9 through a read handshake, resets with the last beat of
        pass 0 in each pass stage while the tap runs, each followed at once by
-       reads of every partial sum, the sample bus throughout.
+       reads of every partial sum, the sample bus throughout. Resets of 4 to
+       9 edges under a stream of writes, with ``cfg_ready`` required low from
+       the second reset edge and no status transfer from the fourth.
      - 1, 16, 19
    * - ``restart``
-     - 31,300
+     - 87,300
      - Restart while idle, in a period, in an estimate, behind a held read
        and a held write, with an access right after it, and with ``rst_n``.
+       A restart 1 to 4 edges before ``freq_valid`` and before a flat end,
+       with the estimate's register updates required whole or not at all.
      - 1
    * - ``backpressure``
-     - 19,000
+     - 72,900
      - Partition reads with ``sts_ready`` low, random back-pressure, the
        delayed estimate start, bad packets, read-only and unmapped addresses.
+       Estimates delayed 600 to 1,900 cycles by reads waiting at the status
+       output while two more periods follow at full rate, and a delayed
+       estimate overtaken by a period that latched ``RUN`` at 0. A word from
+       another period's sums or shift fails.
      - 17
    * - ``flat``
      - 27,600
@@ -95,10 +103,12 @@ Design review.
        the search to both ends of the interval.
      -
 
-All twelve runs pass on both revisions. The twelve runs take about 10 s of
-simulation together. The whole testbench also passed on a copy of the RTL
-built with two lanes (pass 268 cycles, estimate 3,318), and from random start
-states (Verilator ``--x-initial unique``, two seeds).
+All twelve runs pass on both revisions. The twelve runs take about 12 s of
+simulation together. Before the reset, restart and backpressure runs gained
+their last checks, the whole testbench also passed on a copy of the RTL built
+with two lanes (pass 268 cycles, estimate 3,318), and from random start
+states (Verilator ``--x-initial unique``, two seeds). Those two have not been
+run with the present runs and RTL.
 
 Assertions
 ----------
@@ -107,9 +117,10 @@ An immediate assertion in ``foe_top`` fires if a weight commit reaches the
 single-port weight macros while a pass reads them (review case 5). It is
 armed only while both the raw ``rst_n`` and the top's registered reset are
 high, so that it stays quiet before the reset has acted from a random start.
-The four partial sums are not checked by an assertion inside the design. They
-are checked through every frequency word, since a misaligned partition would
-move every estimate (review case 6).
+A second assertion, in ``foe_period_ctrl``, fires if a period ends while an
+estimate is running. The four partial sums are not checked by an assertion
+inside the design. They are checked through every frequency word, since a
+misaligned partition would move every estimate (review case 6).
 
 Four-state reset check
 ----------------------
