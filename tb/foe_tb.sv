@@ -1441,15 +1441,16 @@ module foe_tb;
 
   // Period P's estimate starts only when sts_ready rises, and periods P+1 and
   // P+2 follow at full rate, so that P+2 overwrites P's set while P's
-  // estimate could still read it. P may give the word of its own sums or
-  // none, and P+1 and P+2 must give theirs.
+  // estimate could still read it. P must give the word of its own sums when
+  // sts_ready returns within the start limit and no word when it returns
+  // later, and P+1 and P+2 must give theirs.
   task automatic late_overlap();
-    int releases [4] = '{600, 1000, 1373, 1900};
+    int releases [5] = '{100, 600, 1000, 1373, 1900};
     real centre = 471.25;
     int period_beats = (1 << k_min) * BEATS;
     set_run(1'b1);
 
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 5; i++) begin
       int completed = chk.periods_completed;
       int updates_before = chk.updates();
       int dropped_before = chk.estimates_dropped;
@@ -1471,7 +1472,9 @@ module foe_tb;
       stim.plan_noise = 1;
       stim.add_bump(centre - 700.0, 300.0);
       stim.push_spectra(1 << k_min);
-      chk.next_fate = FATE_MAY_DROP;
+
+      // Require P's own word for an early release and no word for a late one
+      chk.next_fate = (releases[i] < 150) ? FATE_DUE : FATE_MUST_DROP;
 
       // Take two reads 200 cycles before P's last spectrum with sts_ready low,
       // so that the second one waits at the head of the queue
