@@ -1,6 +1,7 @@
 # Floorplan and scan checks
 
-set odb_file $::env(RESULTS_DIR)/$::env(ODB)
+set odb_file [file join $::env(RESULTS_DIR) $::env(ODB)]
+set stage [file rootname [file tail $odb_file]]
 read_db $odb_file
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -45,34 +46,62 @@ foreach bterm [$block getBTerms] {
 check pin_layers [expr {[llength $high_pins] == 0}] \
   "[llength $high_pins] signal pins above $expected_layer [lrange $high_pins 0 4]"
 
-# Utilization: standard cells with taps and buffers, no fill or decap, over
-# the core less the macros
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $size}]
-  } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
-    set cell_area [expr {$cell_area + $size}]
+# Signal wires of a routed database
+if {$stage in {5_route 6_final}} {
+  set decoder [odb::dbWireDecoder]
+  set wired 0
+  set high_nets {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+      continue
+    }
+    incr wired
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+          $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+        if {[[$decoder getLayer] getRoutingLevel] > $top_level} {
+          lappend high_nets [$net getName]
+          break
+        }
+      }
+    }
   }
+  check wire_layers [expr {$wired > 0 && [llength $high_nets] == 0}] \
+    "$wired routed signal nets, [llength $high_nets] with wires above $expected_layer [lrange $high_nets 0 4]"
 }
-set free_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu - $macro_area}]
+
+# Utilization over the core less the macros
+source $::env(FLOW_SCRIPTS)/cell_counts.tcl
+set counts [count_cells $block]
+set cell_area [dict get $counts cell_area]
+set free_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu - [dict get $counts macro_area]}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 # The plan sets the target on the routed database, and the outline is sized
 # for the cells after the tree and its hold buffers, so an earlier stage is
 # reported and not judged
-set final_stage [expr {[file rootname $::env(ODB)] in {5_1_grt 5_route 6_final}}]
+set final_stage [expr {$stage in {5_1_grt 5_route 6_final}}]
 if {$::env(UTILIZATION_TARGET) ne "" && !$final_stage} {
   puts [format "SKIP utilization: %.2f%% at %s, judged against the %s%% target from global route on" \
-    $utilization [file rootname $::env(ODB)] $::env(UTILIZATION_TARGET)]
+    $utilization $stage $::env(UTILIZATION_TARGET)]
 } elseif {$::env(UTILIZATION_TARGET) ne ""} {
   check utilization [expr {abs($utilization - $::env(UTILIZATION_TARGET)) <= 1.0}] \
     [format "%.2f%% for a target of %s%% +- 1 (cells %.1f um2, free core %.1f um2)" \
       $utilization $::env(UTILIZATION_TARGET) $cell_area $free_area]
 } else {
   puts [format "INFO utilization: %.2f%%, no target at this level" $utilization]
+}
+
+# SLVT share of logic, flops and buffers
+set cells [dict get $counts cells]
+set slvt [dict get $counts slvt]
+set slvt_share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
+if {[info exists ::env(SLVT_SHARE_MAX)] && [string is double -strict $::env(SLVT_SHARE_MAX)]} {
+  check slvt_share [expr {$cells > 0 && $slvt_share <= $::env(SLVT_SHARE_MAX)}] \
+    [format "%.1f%% (%d of %d cells), at most %s%%" $slvt_share $slvt $cells $::env(SLVT_SHARE_MAX)]
+} else {
+  check slvt_share 0 "no limit given (SLVT_SHARE_MAX)"
 }
 
 # Keep-outs: no row within a macro's halo, no row too short for a tap

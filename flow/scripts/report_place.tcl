@@ -14,36 +14,11 @@ proc area {box} {
 }
 
 # Count cells by kind and flavour
-set counts [dict create logic 0 flop 0 buffer 0 tap 0 fill 0 macro 0 slvt 0]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set name [$master getName]
-  set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    dict incr counts macro
-    set macro_area [expr {$macro_area + $size}]
-    continue
-  }
-  if {[string match TAPCELL* $name]} {
-    dict incr counts tap
-  } elseif {[regexp {^(FILLER|DECAP)} $name]} {
-    dict incr counts fill
-    continue
-  } elseif {[regexp {^(SDF|DFF)} $name]} {
-    dict incr counts flop
-  } elseif {[regexp {^(BUF|HB)} $name]} {
-    dict incr counts buffer
-  } else {
-    dict incr counts logic
-  }
-  if {[string match *_ASAP7_75t_SL $name]} {
-    dict incr counts slvt
-  }
-  set cell_area [expr {$cell_area + $size}]
-}
-set cells [expr {[dict get $counts logic] + [dict get $counts flop] + [dict get $counts buffer]}]
+source $::env(FLOW_SCRIPTS)/cell_counts.tcl
+set counts [count_cells $block]
+set cells [dict get $counts cells]
+set cell_area [dict get $counts cell_area]
+set macro_area [dict get $counts macro_area]
 set core_area [area [$block getCoreArea]]
 set free_area [expr {$core_area - $macro_area}]
 
