@@ -21,7 +21,7 @@ TOP_SDC ?= constraints/foe_top_flow.sdc
 help:
 	@echo "Partition:  make synth-part floorplan-part globalplace-part place-part cts-part grt-part route-part final-part early-abstract-part abstract-part REV=base|final"
 	@echo "Top:        make synth-top floorplan-top globalplace-top place-top cts-top grt-top route-top final-top REV=base|final"
-	@echo "Reports:    make report-part check-part ir-part report-top check-top ir-top grt-trial-top [STAGE=3_place]"
+	@echo "Reports:    make report-part check-part check-part-bad ir-part report-top check-top check-top-bad ir-top grt-trial-top [STAGE=3_place]"
 	@echo "CI:         make ci-flow"
 	@echo "Now:        CORES_part=$(CORES_part) CORES_top=$(CORES_top) REV=$(REV)"
 
@@ -361,7 +361,11 @@ early-abstract-part: $(EARLY_ABSTRACT)
 # ==============================================================================
 
 STAGE ?= 3_place
-run_script = $(call orfs,$(1)) run RUN_SCRIPT=$(SCRIPTS)/$(2).tcl RUN_LOG_NAME_STEM=$(2)_$(STAGE) ODB=$(STAGE).odb
+# Largest SLVT share of a level's cells that the floorplan check allows, in
+# percent. It is set here, outside every step's content sum.
+SLVT_SHARE_MAX ?= 35
+run_script = $(call orfs,$(1)) run RUN_SCRIPT=$(SCRIPTS)/$(2).tcl RUN_LOG_NAME_STEM=$(2)_$(STAGE) ODB=$(STAGE).odb \
+  SLVT_SHARE_MAX=$(SLVT_SHARE_MAX)
 
 .PHONY: $(foreach level,$(LEVELS),report-$(level) check-$(level) ir-$(level)) grt-trial-top
 $(foreach level,$(LEVELS),$(eval report-$(level): $(RESULTS_$(level))/$(STAGE).odb ; $$(call run_script,$(level),report_place)))
@@ -391,7 +395,7 @@ grt-repair-probe-top:
 
 # ==============================================================================
 # CI: the partition through global placement, its constraint, macro and
-# supply checks, then the floorplan checks
+# supply checks, then the floorplan checks and their bad copies
 # ==============================================================================
 
 .PHONY: ci-flow
@@ -403,6 +407,7 @@ ci-flow:
 ci-checks: $(RESULTS_part)/$(STAGE).odb
 	$(call run_script,part,check_ci)
 	$(call run_script,part,check_floorplan)
+	$(MAKE) --no-print-directory check-part-bad
 
 # CI
 include $(sort $(wildcard mk/*.mk))

@@ -95,7 +95,10 @@ endef
 $(foreach rev,$(REVISIONS),$(eval $(call signoff_revision,$(rev))))
 
 # Checks that signoff does not make, on the routed databases and netlists:
-# each revision's own, then the comparison of the two. The two revisions'
+# each revision's own, then the comparison of the two. A floorplan check
+# that fails (utilization, SLVT share, pins, macros, keep-outs, layers,
+# scan) fails the revision's checks at their end, so that the scan, clock
+# and timing checks still run after it. The two revisions'
 # checks run side by side in make signoff, so each has its own scan work
 # folder, and the scan_en pulse check, which runs the partition's shift
 # simulation that scan-part builds, follows it in a make call of its own
@@ -114,11 +117,16 @@ $(addprefix signoff-checks-,$(REVISIONS)): signoff-checks-%: $(if $(filter signo
 	@$(call signoff_stamp,$*-checks-start)
 	$(NICE) $(MAKE) --no-print-directory REV=$* STAGE=6_final report-part
 	$(NICE) $(MAKE) --no-print-directory REV=$* STAGE=6_final report-top
+	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/floorplan-$*.failed
+	$(NICE) $(MAKE) --no-print-directory -k REV=$* STAGE=6_final check-part check-top check-part-bad \
+	  || touch $(SIGNOFF_OUT)/floorplan-$*.failed
 	$(NICE) $(MAKE) --no-print-directory REV=$* SCAN_BUILD=$(CURDIR)/build/scan/$* \
 	  scan-part scan-top scan-broken sample-stages sample-stages-top
 	$(NICE) $(MAKE) --no-print-directory REV=$* SCAN_BUILD=$(CURDIR)/build/scan/$* scan-en-pulse
 	$(NICE) $(MAKE) --no-print-directory REV=$* clock-report-part clock-report-top flat-timing
 	@$(call signoff_stamp,$*-checks-end)
+	@test ! -f $(SIGNOFF_OUT)/floorplan-$*.failed || { echo "signoff-checks-$*: floorplan check FAILED on 6_final," \
+	  "see check_floorplan_6_final.log and check_floorplan_bad_*.log in each level's logs"; exit 1; }
 
 # The run fails when any sign-off did not pass or left no status
 signoff-verdict:
