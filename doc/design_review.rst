@@ -204,8 +204,11 @@ document, section Runs.
        in several ways.
      - Minor
      - The Design specification defines it.
-     - Project utilization script (``make check-part STAGE=6_final``):
-       50.09% and 54.66% (run r15)
+     - 50.09% and 54.66% on run r15's routed partitions, read from
+       ``make report-part STAGE=6_final``. The floorplan check
+       (``make check-part STAGE=6_final``) counts the same cells and fails
+       outside one point of the target. ``make signoff`` runs it on both
+       revisions' final databases, and no whole run has done so yet
    * - 21
      - The early macro clock was sized at the slow corner. 50 ps of buffers
        at the slow corner is about 29 ps at the fast corner, short of the

@@ -39,12 +39,30 @@ outline (`doc/images/foe_part_base_routed.png`,
 **Release 1.0 is commit `fc072e7`.** Both levels of both revisions are
 signed off (`SIGNOFF PASS`) in the `make signoff` of run r18 from a clean
 checkout, and the project's own checks pass on the run's routed databases
-(scan shift through every chain, the sample bus's two stages, utilization
-and SLVT share, clock reports, flat timing of the base revision, and the
-revision comparison at both levels) except flat timing of the final
-revision, which misses setup by 5.2 ps at SS and hold by 1.1 ps at FF,
-each on one endpoint (What is open). The release bars (`signoff run --release`) pass
-on all four of that run's databases (29, 29, 30 and 30 checks).
+(scan shift through every chain, the sample bus's two stages, clock
+reports, flat timing of the base revision, and the revision comparison at
+both levels) except flat timing of the final revision, which misses setup
+by 5.2 ps at SS and hold by 1.1 ps at FF, each on one endpoint (What is
+open). The release bars (`signoff run --release`) pass on all four of that
+run's databases (29, 29, 30 and 30 checks). Run r18 printed each routed
+level's utilization and SLVT share (`make report-part`, `make report-top`)
+but no check judged them then; the figures are within their targets (table
+below).
+
+The floorplan check (`flow/scripts/check_floorplan.tcl`) now runs in
+`make signoff` on the final databases of both levels and both revisions,
+with its bad copies on each revision's partition (`make check-part-bad`).
+It fails the revision's checks when the partition's utilization is more
+than one point from its target (51% base, 55% final), when more than 35%
+of a level's cells are SLVT, or when a pin is off its edge, a macro faces
+the wrong way, a row enters a macro's keep-out, a pin or signal wire runs
+above the level's top layer (M6 in the partition, M7 in the top), or a scan
+chain is broken. The top has no utilization target, so its figure is
+printed and not judged. No `make signoff` has run the check yet. On the
+placed partition in CI it judges everything but utilization, which it
+reports: the base partition reads 45.93% after global placement
+(`make ci-flow`), against a target set for the routed partition with its
+clock tree and hold buffers (50.09% on run r15's routed partition).
 
 Run r18 started `make signoff` in a clean clone of commit `bc44981` with an
 empty `build/` (15:01 UTC) and ran in two parts: a stop of the machine cut
@@ -385,14 +403,19 @@ make ci
 `.ci/run` installs what is missing and calls it. It runs `signoff run --only
 lock,design,bench,coverage` on each level and revision, the mutants of both
 revisions, the flow of the base partition through global placement with its
-own checks, `signoff run --early` on both levels, and the four-state reset
+own checks (constraints, macros, supplies, the floorplan check without its
+utilization judgement, and the floorplan check's bad copies),
+`signoff run --early` on both levels, and the four-state reset
 check, and ends with `ci: N passed, M failed`. It passed (12 of 12) on
 commit `5dbc04c` in a fresh clone with an empty `HOME`, in 30 minutes
 (`MUTANT_CORES=4`), beside a trial route of the top. The commits since
 add the trial's and run r21's scripts and change the flow's views, the top's
 flow constraints and global route step and `mk/signoff.mk`, none of which
 CI runs past the partition's global placement, and the README and the
-records; CI has not been run on them here.
+records; CI has not been run on them here. With the floorplan check's SLVT
+judgement and bad copies added, `make ci-flow` passed in a clean build in
+about 11 minutes (the checks and copies in under a minute); the rest of CI
+was not run on that change.
 
 ## Building
 
@@ -404,6 +427,8 @@ records; CI has not been run on them here.
 | `make abstract-part REV=base` | the routed partition's slow, typical and fast Liberty, one corner a session, with a check that its LEF is the early one |
 | `make final-top REV=base` | the top through clock tree, routing and GDS, with the partition's GDS merged |
 | `make report-part REV=base STAGE=6_final` | cells, utilization, SLVT share and timing |
+| `make check-part REV=base STAGE=6_final`, `make check-top` | the floorplan check: routing layers of the setting, pins and (on a routed database) signal wires, utilization against the partition's target from global route on, SLVT share (`SLVT_SHARE_MAX`, 35%), keep-outs, pin sides, bus bit order, macro orientation and scan chains |
+| `make check-part-bad REV=base STAGE=6_final`, `make check-top-bad` | the floorplan check on a moved utilization target, a 1% SLVT limit, the wrong top layer, and copies in `build/checks` with a macro flipped, a macro moved into its keep-out, `clk` on the opposite edge or above the top layer, and a wire above the top layer; passes only when each fails on its own check |
 | `make ir-part REV=base STAGE=3_place` | static IR drop of the partition |
 | `make scan-part`, `make scan-top` | the scan shift simulation of the routed netlists (`SCAN_STAGE=3_place` for placed ones) |
 | `make sample-stages` | the sample bus's register stages, with two broken copies that must fail |
@@ -411,7 +436,7 @@ records; CI has not been run on them here.
 | `make flat-timing` | both levels' netlists and SPEF in one timer session, each corner and mode |
 | `make compare-revisions` | the two revisions' outlines, pins, macros and grid compared |
 | `make handoff REV=base` | the hand-off set of one revision from the routed databases, with a manifest, in `build/handoff/REV` (both revisions without `REV`) |
-| `make signoff` | both revisions of every level from a clean checkout to GDS and `signoff run` on each, as one pipeline a revision, the two side by side: the top's floorplan and placement run while its partition routes, on the placed partition's early views, the partition's sign-off while its top builds, the tops' routers take turns, and each revision's own checks start once both tops are built, beside the sign-offs; then the revision comparison on the routed databases. It fails at its end if a sign-off did not pass, and writes the start and end of each part to `build/signoff/times.txt` (outside CI, some hours) |
+| `make signoff` | both revisions of every level from a clean checkout to GDS and `signoff run` on each, as one pipeline a revision, the two side by side: the top's floorplan and placement run while its partition routes, on the placed partition's early views, the partition's sign-off while its top builds, the tops' routers take turns, and each revision's own checks start once both tops are built, beside the sign-offs; then the revision comparison on the routed databases. It fails when a check of the project's own fails (the floorplan check among them) and at its end when a sign-off did not pass. It writes the start and end of each part to `build/signoff/times.txt` (outside CI, some hours) |
 | `make signoff SIGNOFF_RECORD=1` | the same, each sign-off with `--record`, for the first run after a change that moves the recorded figures (commit `runs/signoff.csv` after it) |
 | `make signoff-checks` | the project's own checks of both revisions and the revision comparison, on what is built |
 | `make early-abstract-part REV=base` | the partition's LEF and its early slow and fast Liberty, from the placed partition |
