@@ -365,7 +365,7 @@ STAGE ?= 3_place
 # percent. It is set here, outside every step's content sum.
 SLVT_SHARE_MAX ?= 35
 run_script = $(call orfs,$(1)) run RUN_SCRIPT=$(SCRIPTS)/$(2).tcl RUN_LOG_NAME_STEM=$(2)_$(STAGE) ODB=$(STAGE).odb \
-  SLVT_SHARE_MAX=$(SLVT_SHARE_MAX)
+  SLVT_SHARE_MAX=$(SLVT_SHARE_MAX) PENDING_FILE=$(CURDIR)/signoff/pending
 
 .PHONY: $(foreach level,$(LEVELS),report-$(level) check-$(level) ir-$(level)) grt-trial-top
 $(foreach level,$(LEVELS),$(eval report-$(level): $(RESULTS_$(level))/$(STAGE).odb ; $$(call run_script,$(level),report_place)))

@@ -20,7 +20,8 @@ break_copy = $(call orfs,$(1)) run RUN_SCRIPT=$(SCRIPTS)/floorplan_break.tcl RUN
 define check_expect
 	@echo "== check-$(1)-bad: $(2)"
 	@$(call orfs,$(1)) run RUN_SCRIPT=$(SCRIPTS)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad_$(2) \
-	  ODB=$(4) SLVT_SHARE_MAX=$(SLVT_SHARE_MAX) $(5) > $(call checks_out,$(1))/$(2).log 2>&1; \
+	  ODB=$(4) SLVT_SHARE_MAX=$(SLVT_SHARE_MAX) PENDING_FILE=$(CURDIR)/signoff/pending $(5) \
+	  > $(call checks_out,$(1))/$(2).log 2>&1; \
 	status=$$?; log=$(call checks_out,$(1))/$(2).log; \
 	grep -E '^FAIL|^Floorplan check' $$log; \
 	caught=yes; \
@@ -42,8 +43,10 @@ check-part-bad check-top-bad: check-%-bad:
 	@$(call break_copy,$*,move_pin)
 	@$(call break_copy,$*,raise_pin)
 	$(if $(filter 5_route 6_final,$(STAGE)),@$(call break_copy,$*,raise_wire))
-	$(if $(filter part,$*),$(if $(filter 5_1_grt 5_route 6_final,$(STAGE)), \
-	  $(call check_expect,$*,utilization,utilization,$(STAGE).odb,UTILIZATION_TARGET=$(BAD_UTILIZATION_TARGET))))
+	$(if $(filter part,$*), \
+	  $(call check_expect,$*,utilization,utilization,$(STAGE).odb,UTILIZATION_TARGET=$(BAD_UTILIZATION_TARGET) PENDING_FILE=/dev/null))
+	$(if $(filter part,$*),$(if $(filter 5_1_grt 5_route 6_final,$(STAGE)),, \
+	  $(call check_expect,$*,utilization_unlisted,utilization,$(STAGE).odb,PENDING_FILE=/dev/null)))
 	$(call check_expect,$*,slvt_share,slvt_share,$(STAGE).odb,SLVT_SHARE_MAX=1)
 	$(call check_expect,$*,routing_layer,routing_layer,$(STAGE).odb,MAX_ROUTING_LAYER=M5)
 	$(call check_expect,$*,flip_macro,macro_facing,$(call checks_out,$*)/flip_macro/$(STAGE).odb)
@@ -54,7 +57,8 @@ check-part-bad check-top-bad: check-%-bad:
 	  $(call check_expect,$*,raise_wire,wire_layers,$(call checks_out,$*)/raise_wire/$(STAGE).odb))
 	@echo "== check-$*-bad: missing database"
 	@if $(call orfs,$*) run RUN_SCRIPT=$(SCRIPTS)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad_missing \
-	  ODB=$(call checks_out,$*)/missing/$(STAGE).odb SLVT_SHARE_MAX=$(SLVT_SHARE_MAX) > $(call checks_out,$*)/missing.log 2>&1 \
+	  ODB=$(call checks_out,$*)/missing/$(STAGE).odb SLVT_SHARE_MAX=$(SLVT_SHARE_MAX) PENDING_FILE=$(CURDIR)/signoff/pending \
+	  > $(call checks_out,$*)/missing.log 2>&1 \
 	  || grep -q '^Floorplan check: all passed' $(call checks_out,$*)/missing.log; then \
 	  echo "check-$*-bad: missing database not caught, log in $(call checks_out,$*)/missing.log"; exit 1; fi
 	@echo "check-$*-bad: missing database caught"

@@ -78,19 +78,31 @@ set counts [count_cells $block]
 set cell_area [dict get $counts cell_area]
 set free_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu - [dict get $counts macro_area]}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
-# The plan sets the target on the routed database, and the outline is sized
-# for the cells after the tree and its hold buffers, so an earlier stage is
-# reported and not judged
-set final_stage [expr {$stage in {5_1_grt 5_route 6_final}}]
-if {$::env(UTILIZATION_TARGET) ne "" && !$final_stage} {
-  puts [format "SKIP utilization: %.2f%% at %s, judged against the %s%% target from global route on" \
-    $utilization $stage $::env(UTILIZATION_TARGET)]
-} elseif {$::env(UTILIZATION_TARGET) ne ""} {
-  check utilization [expr {abs($utilization - $::env(UTILIZATION_TARGET)) <= 1.0}] \
-    [format "%.2f%% for a target of %s%% +- 1 (cells %.1f um2, free core %.1f um2)" \
-      $utilization $::env(UTILIZATION_TARGET) $cell_area $free_area]
-} else {
+# Judge the target at every stage. The outline is sized for the routed cells
+# with the tree and its hold buffers, so a placed database falls short, and
+# that miss passes only while signoff/pending lists it (key placed-utilization)
+if {$::env(UTILIZATION_TARGET) eq ""} {
   puts [format "INFO utilization: %.2f%%, no target at this level" $utilization]
+} else {
+  set detail [format "%.2f%% at %s for a target of %s%% +- 1 (cells %.1f um2, free core %.1f um2)" \
+    $utilization $stage $::env(UTILIZATION_TARGET) $cell_area $free_area]
+  set met [expr {abs($utilization - $::env(UTILIZATION_TARGET)) <= 1.0}]
+  if {$stage in {5_1_grt 5_route 6_final}} {
+    check utilization $met $detail
+  } elseif {![info exists ::env(PENDING_FILE)] || ![file readable $::env(PENDING_FILE)]} {
+    check utilization 0 "$detail, and no readable pending list (PENDING_FILE)"
+  } else {
+    set handle [open $::env(PENDING_FILE)]
+    set listed [regexp -line {^placed-utilization\s} [read $handle]]
+    close $handle
+    if {!$listed} {
+      check utilization $met $detail
+    } elseif {$met} {
+      check utilization 0 "$detail is met, so the placed-utilization row of $::env(PENDING_FILE) is stale"
+    } else {
+      puts "MISS utilization: $detail, listed in $::env(PENDING_FILE) as placed-utilization"
+    }
+  }
 }
 
 # SLVT share of logic, flops and buffers
