@@ -58,11 +58,14 @@ of a level's cells are SLVT, or when a pin is off its edge, a macro faces
 the wrong way, a row enters a macro's keep-out, a pin or signal wire runs
 above the level's top layer (M6 in the partition, M7 in the top), or a scan
 chain is broken. The top has no utilization target, so its figure is
-printed and not judged. No `make signoff` has run the check yet. On the
-placed partition in CI it judges everything but utilization, which it
-reports: the base partition reads 45.93% after global placement
-(`make ci-flow`), against a target set for the routed partition with its
-clock tree and hold buffers (50.09% on run r15's routed partition).
+printed and not judged. No whole `make signoff` has run the check yet. On
+the placed partition in CI it judges utilization too. The base partition
+reads 45.93% after global placement (`make ci-flow` of commit `1ccb866`),
+short of a target that is set for the routed partition with its clock tree
+and hold buffers (50.09% after route on the same flow). That miss is listed
+in `signoff/pending` (`placed-utilization`), and the check reports it as
+MISS while it is listed. Any other utilization miss fails, and so does the
+row once the placed figure meets the target.
 
 Run r18 started `make signoff` in a clean clone of commit `bc44981` with an
 empty `build/` (15:01 UTC) and ran in two parts: a stop of the machine cut
@@ -403,8 +406,8 @@ make ci
 `.ci/run` installs what is missing and calls it. It runs `signoff run --only
 lock,design,bench,coverage` on each level and revision, the mutants of both
 revisions, the flow of the base partition through global placement with its
-own checks (constraints, macros, supplies, the floorplan check without its
-utilization judgement, and the floorplan check's bad copies),
+own checks (constraints, macros, supplies, the floorplan check with its
+listed placed-utilization miss, and the floorplan check's bad copies),
 `signoff run --early` on both levels, and the four-state reset
 check, and ends with `ci: N passed, M failed`. It passed (12 of 12) on
 commit `5dbc04c` in a fresh clone with an empty `HOME`, in 30 minutes
