@@ -1459,6 +1459,13 @@ module foe_tb;
       longint read_edge;
       chk.follow_on = 1'b0;
 
+      // Shift the queue's write slot in every other round, so that the waiting read sits in each entry
+      if (i % 2 == 1) begin
+        void'(stim.read_reg(0, REG_ID));
+        wait_packets();
+        settle();
+      end
+
       // Queue P, P+1 600 bins above and P+2 700 bins below
       stim.clear_plan();
       stim.plan_noise = 1;
