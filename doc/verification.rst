@@ -146,11 +146,11 @@ variant=final --only mutants -j 3``, and the same for ``base``) gave:
      - Control logic
      - Survivor
    * - final
-     - 29 of 30 caught, 2 more proved equivalent
-     - 20 of 20 caught, 1 set aside
+     - 29 of 30 caught, 1 more proved equivalent
+     - 20 of 20 caught
      - ``u_part1.u_avg.read_enable`` without its reset
    * - base
-     - 29 of 30 caught, 2 more proved equivalent
+     - 29 of 30 caught, 1 more proved equivalent
      - 20 of 20 caught, 1 set aside
      - ``u_part1.u_avg.read_enable`` without its reset
 

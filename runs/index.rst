@@ -310,3 +310,13 @@ where the stage has no global or detailed route.
      - 0 after each level's route, the partitions' ECO and the base top's ECO; the final top's ECO route carried 150 to 170 markers
      - tops: 98 (base) and 171 (final) hold cells in the global route's repair session; ECO round 1: 48 (base) and 5 (final) cells
      - ``r25_signoff_run.rst``
+   * - r26
+     - both levels, base and final
+     - ``make signoff SIGNOFF_RECORD=1`` in three parts, with the period controller and queue change (``5365c22``): both partitions signed off; both tops routed; the final top's first ECO round stopped once on ``DRT-1231``; stopped at 00:38 UTC in the tops' ECO, tops not signed off, checks not run
+     - partition base +6.8 ps, final +44.9 ps (sign-off, as in run r25); final top +9.67 ps after global route, flow's estimate
+     -
+     - partition base +5.9 ps, final +3.5 ps (sign-off); final top -13.41 ps at FF on the extraction before its ECO
+     - 0
+     - 0 after each level's route
+     - final top: 95 hold cells in the global route's repair session
+     - ``r26_signoff_run.rst``

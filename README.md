@@ -304,6 +304,20 @@ catch a surviving reset mutant; the RTL did not change.
 
 ## What is open
 
+- The period controller and queue change (``5365c22``: an estimate that
+  has not started 192 cycles after its period's last beat is dropped, every
+  period end replaces a pending estimate, `EST_CYCLES` is loaded beside a
+  restart, and `cfg_ready` closes one edge after `rst_n` falls) is signed
+  off at the partitions only, whose inputs it does not change. Run r26
+  (`runs/r26_signoff_run.rst`) signed off both partitions, routed both
+  tops with 0 markers, and was stopped in the tops' first ECO round (the
+  final top's router stopped on `DRT-1231` in attempt 1 again). The tops'
+  sign-offs, the floorplan check on final databases in `make signoff`,
+  flat timing and the revision comparison have not run on it. The
+  testbench's reset, restart and backpressure runs pass on both revisions
+  on this RTL (`scripts/bench.sh`), and the final revision's mutant draw
+  catches 29 of 30 and 20 of 20 (survivor: `u_part1.u_avg.read_enable`
+  without its reset).
 - The flow at the head of `main` is not signed off at the top: no
   `make signoff` of it has run from start to end. Run r25 (`e7a7bec`)
   signed off both partitions; its base top's ECO round ended clean (setup
