@@ -174,7 +174,7 @@ document, section Runs.
      - Minor
      - ``cfg_ready`` is gated with ``rst_n`` registered once, so no packet
        is accepted after the first reset edge. The Interface specification
-       states that a packet accepted at that edge is discarded.
+       states what becomes of a packet accepted at that edge.
      - Testbench run ``test=reset``, with resets in each cycle of a
        handshake and resets of 4 to 9 edges under a stream of writes, pass
        on both revisions (bench.sh on the RTL of this change; the layout

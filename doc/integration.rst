@@ -337,9 +337,10 @@ open while its reset is asserted.
 A reset clears the estimator but not the sample bus, the averaging sums or
 the weight table. The first tap beat is taken at the third rising edge with
 ``rst_n`` high again, and the first packet can be accepted at the fourth. A
-packet handshaken in the cycle in which ``rst_n`` falls is discarded with no
-reply, and ``cfg_ready`` stays low for the rest of the reset. The exact
-windows are in the Interface specification, section Reset.
+packet handshaken in the cycle in which ``rst_n`` falls has no effect, and a
+read's reply is sent two cycles later or not at all; ``cfg_ready`` stays low
+for the rest of the reset. The exact windows are in the Interface
+specification, section Reset.
 
 Power
 -----

@@ -484,12 +484,12 @@ at the third rising edge at which ``rst_n`` is high again, and ``cfg_ready``
 first rises after that edge, so the first packet can be accepted at the
 fourth. ``cfg_ready`` goes low after the first rising edge at which ``rst_n``
 is low, so a packet can be accepted at that edge but at no later edge of the
-reset, and that packet is discarded with no reply. ``sts_valid`` and
-``freq_valid`` are low from the third edge of the reset until its end. After
-reset every register has its reset value, no period is open, ``freq_word`` is
-0 and ``STATUS`` is 0x1. The sums and the weight table are not reset. The
-sample bus is not reset: ``smp_out`` keeps following ``smp_in`` two cycles
-later through any reset.
+reset. That packet has no effect, and the reply of a read is sent at the
+third edge or not at all. ``sts_valid`` and ``freq_valid`` are low from the
+third edge of the reset until its end. After reset every register has its
+reset value, no period is open, ``freq_word`` is 0 and ``STATUS`` is 0x1.
+The sums and the weight table are not reset. The sample bus is not reset:
+``smp_out`` keeps following ``smp_in`` two cycles later through any reset.
 
 Scan
 ----
