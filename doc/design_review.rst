@@ -145,8 +145,8 @@ document, section Runs.
      - A phase register cleared by ``pass_first``, which is high only in the
        first cycle of the pass, and ``pass_last`` only in the last.
      - The whole testbench on a copy of the RTL built with two lanes: all
-       twelve runs passed (pass 268 cycles, estimate 3,318). CI runs four
-       lanes only, since ``LANES`` is 4
+       twelve runs pass on commit ``e455e6f`` (pass 269 cycles, estimate
+       3,332). CI runs four lanes only, since ``LANES`` is 4
    * - 13
      - A ``tap_valid`` gap across a period boundary left it unclear which set
        a pass reads.

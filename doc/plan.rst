@@ -222,10 +222,11 @@ ends within its bound of 160 cycles. An estimate is planned as follows.
      - 4,000
    * - Estimate, measured (testbench run ``test=workload``)
      - 1,796, with passes of 141
-     - 3,318, with passes of 268
+     - 3,332, with passes of 269
 
 The four-lane figures are from the sign-off runs of run r15, and the two-lane
-figures from the testbench on a copy of the RTL built with two lanes.
+figures from the testbench on a copy of the RTL of commit ``e455e6f`` built
+with two lanes.
 
 The estimate reads one set while the next period writes the other. When that
 next period ends the sets swap, and the period after it starts to overwrite

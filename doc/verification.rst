@@ -104,11 +104,18 @@ Design review.
      -
 
 All twelve runs pass on both revisions. The twelve runs take about 12 s of
-simulation together. Before the reset, restart and backpressure runs gained
-their last checks, the whole testbench also passed on a copy of the RTL built
-with two lanes (pass 268 cycles, estimate 3,318), and from random start
-states (Verilator ``--x-initial unique``, two seeds). Those two have not been
-run with the present runs and RTL.
+simulation together. The bench starts every register at 0. On commit
+``e455e6f`` the twelve runs also pass on both revisions in two variants:
+
+* on a copy of the RTL built with ``LANES`` at 2, where the ``workload``
+  run measures passes of 269 cycles and an estimate of 3,332
+* from random start states, with ``+verilator+rand+reset+2`` and
+  ``+verilator+seed+1`` or ``+verilator+seed+2`` added to every run,
+  where every run ends with the same figures as from zero
+
+In that Verilator (5.046) every entry of an unpacked array starts from the
+same random word, so memories and register arrays do not start from
+independent values.
 
 Assertions
 ----------
