@@ -236,8 +236,8 @@ $(foreach level,$(LEVELS),$(eval $(call step,$(level),5_route.odb, \
 # The routing repair takes the place of the platform's metal fill, which
 # ASAP7 does not use, and writes 6_1_fill.odb
 FINISH_VARIABLES := PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY ADDITIONAL_GDS ROUTE_REPAIR_ROUNDS FILL_CELLS ROUTE_ECO ECO_SETUP_MARGIN ECO_HOLD_NEAR ECO_ROUNDS
-FINISH_SCRIPTS_part := $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/route_eco.tcl $(SCRIPTS)/route_eco_finish.tcl $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/pre_grt.tcl $(SCRIPTS)/final_rc.tcl scripts/gds_prefix.py
-FINISH_SCRIPTS_top := $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/route_eco.tcl $(SCRIPTS)/route_eco_finish.tcl $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/pre_grt.tcl $(SCRIPTS)/final_rc.tcl $(RESULTS_part)/6_final.gds
+FINISH_SCRIPTS_part := $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/router_lock.tcl $(SCRIPTS)/route_eco.tcl $(SCRIPTS)/route_eco_finish.tcl $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/pre_grt.tcl $(SCRIPTS)/final_rc.tcl scripts/gds_prefix.py
+FINISH_SCRIPTS_top := $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/router_lock.tcl $(SCRIPTS)/route_eco.tcl $(SCRIPTS)/route_eco_finish.tcl $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/pre_grt.tcl $(SCRIPTS)/final_rc.tcl $(RESULTS_part)/6_final.gds
 # The partition's GDS carries its own cells under its name, so that its via
 # cells cannot merge with the top's vias of the same name. Its own sign-off
 # judges that file, and the top merges it.
@@ -262,9 +262,15 @@ ECO_ROUNDS ?= 2
 # A top's detailed router peaks at 21 to 25.5 GB (runs r16 and r17), so the
 # two revisions' top routers, in the detailed route and in each ECO round,
 # take turns on a lock of their own. The partitions' routers (about 12 GB)
-# run side by side.
+# run side by side. An ECO or repair session takes the lock around its
+# router call only (router_lock.tcl), so that a round that passes its
+# database through, and the work ahead of a route, never wait for the other
+# top: in run r25 the base top's second round, which routed nothing, waited
+# an hour behind the final top's ECO routes.
+ROUTER_LOCK_FILE_part :=
+ROUTER_LOCK_FILE_top = $(BUILD)/stamps/top_router.lock
 ROUTER_LOCK_part :=
-ROUTER_LOCK_top = flock $(BUILD)/stamps/top_router.lock
+ROUTER_LOCK_top = flock $(ROUTER_LOCK_FILE_top)
 eco_input = $(if $(filter 1,$(1)),5_route,5_eco_$(shell expr $(1) - 1))
 eco_output = $(if $(filter $(ECO_ROUNDS),$(1)),5_eco,5_eco_$(1))
 # A round's attempt ($(3)) after the first runs only where the one before
@@ -272,13 +278,13 @@ eco_output = $(if $(filter $(ECO_ROUNDS),$(1)),5_eco,5_eco_$(1))
 # point, and the attempt routes again from the database written before
 # routing (route_eco.tcl)
 ECO_ATTEMPTS ?= 3
-eco_attempt = flock $(STAMPS_$(1))/lock $(ROUTER_LOCK_$(1)) $(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES_$(1)) run \
+eco_attempt = flock $(STAMPS_$(1))/lock $(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES_$(1)) ROUTER_LOCK_FILE=$(ROUTER_LOCK_FILE_$(1)) run \
   RUN_SCRIPT=$(SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=$(call eco_output,$(2))$(if $(filter-out 1,$(3)),_attempt$(3)) \
   ECO_INPUT=$(call eco_input,$(2)) ECO_OUTPUT=$(call eco_output,$(2)) ECO_ATTEMPT=$(3)
 eco_round = { $(call eco_attempt,$(1),$(2),1) $(foreach attempt,$(wordlist 2,$(ECO_ATTEMPTS),$(shell seq 1 $(ECO_ATTEMPTS))), \
   || { test -f $(RESULTS_$(1))/$(call eco_output,$(2))_restart && $(call eco_attempt,$(1),$(2),$(attempt)); }); }
 route_eco = $(if $(filter 1,$(ROUTE_ECO_$(1))),$(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(call eco_round,$(1),$(round)) &&))
-route_repair = $(route_eco) flock $(STAMPS_$(1))/lock $(ROUTER_LOCK_$(1)) $(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES_$(1)) run \
+route_repair = $(route_eco) flock $(STAMPS_$(1))/lock $(call orfs,$(1)) NUM_CORES=$(ROUTE_CORES_$(1)) ROUTER_LOCK_FILE=$(ROUTER_LOCK_FILE_$(1)) run \
   RUN_SCRIPT=$(SCRIPTS)/route_repair.tcl RUN_LOG_NAME_STEM=6_1_repair
 $(foreach level,$(LEVELS),$(eval $(call step,$(level),6_final.gds, \
   $(RESULTS_$(level))/5_route.odb $(RESULTS_$(level))/5_route.sdc $(FINISH_SCRIPTS_$(level)), \

@@ -4,7 +4,8 @@
 # repaired the database, or, in a later attempt of the same round, in a
 # session that read the database written before routing (see there).
 
-# Route with the flow's router settings
+# Route with the flow's router settings, on the router lock
+source $::env(FLOW_SCRIPTS)/router_lock.tcl
 set router_args {}
 append_env_var router_args dbProcessNode -db_process_node 1
 append_env_var router_args OR_SEED -or_seed 1
@@ -34,7 +35,7 @@ proc route {} {
   global router_args drc_report objects output results attempt
   set log $objects/${output}_route_$attempt.log
   file delete $drc_report
-  if {![catch {tee -file $log [list detailed_route -output_drc $drc_report {*}$router_args]} message]} {
+  if {![catch {router_locked {tee -file $log [list detailed_route -output_drc $drc_report {*}$router_args]}} message]} {
     return
   }
   if {![string match *DRT-1231* $message]} {

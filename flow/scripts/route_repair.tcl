@@ -14,6 +14,7 @@ set reports $::env(REPORTS_DIR)
 set rounds [expr {[info exists ::env(ROUTE_REPAIR_ROUNDS)] ? $::env(ROUTE_REPAIR_ROUNDS) : 3}]
 set router_args [list -droute_end_iter 20 -verbose 1]
 source $::env(FLOW_SCRIPTS)/pre_grt.tcl
+source $::env(FLOW_SCRIPTS)/router_lock.tcl
 
 # Read the markers of a router report: type, layer, box and signal nets
 proc read_markers {path} {
@@ -104,7 +105,7 @@ proc route_round {round nets} {
   set report $reports/6_1_repair_drc_$round.rpt
   file delete $report
   puts "route repair: round $round, [llength $nets] nets rerouted"
-  detailed_route -output_drc $report {*}$router_args
+  router_locked {detailed_route -output_drc $report {*}$router_args}
   return [read_markers $report]
 }
 
