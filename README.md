@@ -292,10 +292,12 @@ partitions came out of it with every sign-off figure equal to run r16's.
 
 ## RTL freeze
 
-The RTL of both revisions was frozen at commit `1a7345a`. It has changed once
-since, at commit `fbc5568`, with run r12's flat timing and slew report as its
-reason: each partition now has its own copy of the last register stage of the
+The RTL of both revisions was frozen at commit `1a7345a`. It has changed twice
+since. At commit `fbc5568`, with run r12's flat timing and slew report as its
+reason, each partition got its own copy of the last register stage of the
 tap, pass and register buses, marked keep, since synthesis had merged them.
+At commit `5365c22` the top's period controller and configuration queue
+changed (What is open); the partitions' RTL did not.
 The testbench, coverage (100% of lines, 98.8% of branches) and the mutants of
 both revisions were run again on that RTL, and the testbench gained a run
 that catches a mutant the new draw found (doc/verification.rst). In run
@@ -423,16 +425,8 @@ revisions, the flow of the base partition through global placement with its
 own checks (constraints, macros, supplies, the floorplan check with its
 listed placed-utilization miss, and the floorplan check's bad copies),
 `signoff run --early` on both levels, and the four-state reset
-check, and ends with `ci: N passed, M failed`. It passed (12 of 12) on
-commit `5dbc04c` in a fresh clone with an empty `HOME`, in 30 minutes
-(`MUTANT_CORES=4`), beside a trial route of the top. The commits since
-add the trial's and run r21's scripts and change the flow's views, the top's
-flow constraints and global route step and `mk/signoff.mk`, none of which
-CI runs past the partition's global placement, and the README and the
-records; CI has not been run on them here. With the floorplan check's SLVT
-judgement and bad copies added, `make ci-flow` passed in a clean build in
-about 11 minutes (the checks and copies in under a minute); the rest of CI
-was not run on that change.
+check, and ends with `ci: N passed, M failed`. It passed on commit
+`342a785` from a fresh clone with an empty `HOME`, in 28 minutes.
 
 ## Building
 
