@@ -12,7 +12,7 @@ proc router_locked {script} {
   set holder [open [list | flock $path sh -c {echo locked && exec cat > /dev/null}] r+]
   if {[gets $holder line] < 0 || $line ne "locked"} {
     catch {close $holder}
-    utl::error FLW 961 "router lock: could not take $path"
+    utl::error FLW 990 "router lock: could not take $path"
   }
   puts "router lock: took $path after [expr {[clock seconds] - $start}] s"
   set code [catch {uplevel 1 $script} result options]
