@@ -89,6 +89,13 @@ export GRT_CLOCK_SLEW = 52
 # met by 0.66 ps at SS where the extraction read -6.49 ps, then hold as above,
 # after the clock-pin repair has moved its registers
 export GRT_SETUP_MARGIN = 10
+# Both hold repairs there hold the weight macros' address and write-enable
+# inputs GRT_MACRO_HOLD_MARGIN ps further from a miss: their routed hold
+# falls up to 26.7 ps below the estimate (run r27's final top, -13.41 ps at
+# FF at u_ram_odd addr_in[0]). A trial on that top's global route added 14
+# hold cells for it.
+export GRT_MACRO_HOLD_PINS = u_weight_table/u_ram_*/u_macro/addr_in* u_weight_table/u_ram_*/u_macro/we_in
+export GRT_MACRO_HOLD_MARGIN = 25
 
 # Routing
 # As in the partition, the router stops after 30 iterations and the routing

@@ -19,7 +19,7 @@
 # It writes the worst slacks before and after each repair to its log.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-foreach name {GRT_HOLD_CAP_SCALE GRT_HOLD_MARGIN GRT_SETUP_MARGIN HOLD_SLACK_MARGIN} {
+foreach name {GRT_HOLD_CAP_SCALE GRT_HOLD_MARGIN GRT_SETUP_MARGIN HOLD_SLACK_MARGIN GRT_MACRO_HOLD_PINS GRT_MACRO_HOLD_MARGIN} {
   if {![env_var_exists_and_non_empty $name]} {
     utl::error FLW 955 "grt hold: $name is not set"
   }
@@ -73,6 +73,41 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 grt_hold_figures "after the setup repair to $::env(GRT_SETUP_MARGIN) ps"
 
+# Hold at the weight macros' control inputs to GRT_MACRO_HOLD_MARGIN ps
+# more than elsewhere, by a minimum delay on each pin for both repairs
+# below. On run r27's final top the estimate put 19.2 fF on the net of the
+# register that drives u_ram_odd addr_in[0], where the extraction gives
+# 11.5 fF, and the routed hold there read 20.2 ps under the lower estimate
+# and 26.7 ps under the flow's, where the median endpoint moved by 1.1 ps.
+set macro_pins [get_pins -quiet $::env(GRT_MACRO_HOLD_PINS)]
+if {![llength $macro_pins]} {
+  utl::error FLW 958 "grt hold: no pin matches GRT_MACRO_HOLD_PINS"
+}
+proc grt_hold_pin_slack {pin} {
+  set slack ""
+  foreach scene [sta::scenes] {
+    foreach end [find_timing_paths -path_delay min -corner $scene -to $pin] {
+      set value [expr {[$end slack] * 1e12}]
+      if {$slack eq "" || $value < $slack} {
+        set slack $value
+      }
+    }
+  }
+  return $slack
+}
+set macro_slacks {}
+foreach pin $macro_pins {
+  lappend macro_slacks [grt_hold_pin_slack $pin]
+}
+set_min_delay $::env(GRT_MACRO_HOLD_MARGIN) -to $macro_pins
+foreach pin $macro_pins slack $macro_slacks {
+  set moved [grt_hold_pin_slack $pin]
+  if {$slack eq "" || $moved eq "" || abs($moved - ($slack - $::env(GRT_MACRO_HOLD_MARGIN))) > 0.01} {
+    utl::error FLW 959 "grt hold: the minimum delay moved [get_full_name $pin] from $slack to $moved ps"
+  }
+}
+puts "grt hold: [llength $macro_pins] macro pins held to $::env(GRT_MACRO_HOLD_MARGIN) ps more"
+
 # Hold on the lower estimate, with the hook's procedures
 set tech [ord::get_db_tech]
 set ::grt_repair_min_level [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
@@ -117,6 +152,10 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 grt_hold_figures "flow's estimate at the end, [expr {[llength [get_cells -quiet hold*]] - $before}] hold cells added"
 check_placement -verbose
+foreach pin $macro_pins {
+  puts [format "grt hold:   %s %+.2f ps with the margin" [get_full_name $pin] [grt_hold_pin_slack $pin]]
+}
+unset_path_exceptions -to $macro_pins
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
