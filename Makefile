@@ -237,8 +237,8 @@ $(foreach level,$(LEVELS),$(eval $(call step,$(level),5_route.odb, \
 # The routing repair takes the place of the platform's metal fill, which
 # ASAP7 does not use, and writes 6_1_fill.odb
 FINISH_VARIABLES := PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY ADDITIONAL_GDS ROUTE_REPAIR_ROUNDS FILL_CELLS ROUTE_ECO ECO_SETUP_MARGIN ECO_HOLD_NEAR ECO_ROUNDS
-FINISH_SCRIPTS_part := $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/router_lock.tcl $(SCRIPTS)/route_eco.tcl $(SCRIPTS)/route_eco_finish.tcl $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/pre_grt.tcl $(SCRIPTS)/final_rc.tcl scripts/gds_prefix.py
-FINISH_SCRIPTS_top := $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/router_lock.tcl $(SCRIPTS)/route_eco.tcl $(SCRIPTS)/route_eco_finish.tcl $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/pre_grt.tcl $(SCRIPTS)/final_rc.tcl $(RESULTS_part)/6_final.gds
+FINISH_SCRIPTS_part := $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/router_lock.tcl $(SCRIPTS)/route_eco.tcl $(SCRIPTS)/strap_nets.py $(SCRIPTS)/route_eco_finish.tcl $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/pre_grt.tcl $(SCRIPTS)/final_rc.tcl scripts/gds_prefix.py
+FINISH_SCRIPTS_top := $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/router_lock.tcl $(SCRIPTS)/route_eco.tcl $(SCRIPTS)/strap_nets.py $(SCRIPTS)/route_eco_finish.tcl $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/pre_grt.tcl $(SCRIPTS)/final_rc.tcl $(RESULTS_part)/6_final.gds
 # The partition's GDS carries its own cells under its name, so that its via
 # cells cannot merge with the top's vias of the same name. Its own sign-off
 # judges that file, and the top merges it.

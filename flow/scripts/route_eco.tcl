@@ -42,7 +42,7 @@ proc lap {part} {
 # Check the inputs
 foreach path [list $results/$input.odb $results/$input.sdc $::env(CONSTRAINTS_SDC) $::env(RCX_RULES) \
     $::env(LAYER_PARASITICS_FILE) $::env(FLOW_SCRIPTS)/final_rc.tcl $::env(FLOW_SCRIPTS)/pre_grt.tcl \
-    $::env(FLOW_SCRIPTS)/eco_clock.tcl $::env(FLOW_SCRIPTS)/route_eco_finish.tcl] {
+    $::env(FLOW_SCRIPTS)/eco_clock.tcl $::env(FLOW_SCRIPTS)/route_eco_finish.tcl $::env(FLOW_SCRIPTS)/strap_nets.py] {
   if {![file readable $path]} {
     utl::error FLW 971 "route eco: missing input $path"
   }
@@ -442,6 +442,35 @@ foreach net [$block getNets] {
   }
 }
 puts "route eco: wiring taken off $unrouted nets"
+
+# Take the wiring off the nets that meet a cell pin on its own M2 shape
+# outside the gcell of the pin's preferred access point. The router takes
+# such a pin into a work unit where that wiring ends, and stops with
+# DRT-1231 when none of the pin's access points lies in the unit: run r27's
+# final top stopped so on u_tap_input/beat_data_q[337] SE, whose net met the
+# SE strap on M2 across a unit's edge, 1 um from the pin's access point.
+set strap_file $objects/${output}_strap_nets.txt
+set strap_log $objects/${output}_strap_nets.log
+file delete $strap_file
+if {[catch {exec $::env(OPENROAD_EXE) -python -no_splash -no_init -exit $::env(FLOW_SCRIPTS)/strap_nets.py \
+      $results/$input.odb $strap_file >& $strap_log}] || ![file readable $strap_file]} {
+  utl::error FLW 995 "route eco: no list of the nets on pin straps of $input.odb, see $strap_log"
+}
+set channel [open $strap_file]
+set strap_nets [split [string trim [read $channel]] \n]
+close $channel
+set strapped 0
+set gone 0
+foreach name $strap_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    incr gone
+  } elseif {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr strapped
+  }
+}
+puts "route eco: wiring taken off $strapped nets on pin straps ($gone of the list no longer exist)"
 global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
 
 # Guide the nets that global routing left without guides. The incremental
