@@ -227,7 +227,10 @@ document, section Runs.
        every corner, worst +3.6 ps at FF and not at a macro (sign-off, run
        r17). In the release run r18 both tops meet hold at every corner:
        base +4.1 ps at FF; final +3.1 ps at FF, on the odd weight macro's
-       address input ``addr_in[4]``
+       address input ``addr_in[4]``. In run r27 (commit ``342a785``) both
+       tops meet hold at every corner after the post-route ECO, which
+       repaired the final top's weight-macro address inputs (-13.41 ps at
+       FF on its extraction before it): base +1.9 ps, final +3.2 ps at FF
    * - 22
      - The split of the sample-bus budget left the top less time than one
        port buffer.
@@ -284,4 +287,5 @@ One case is not closed: the blocking of the macros' enables during a shift
 (case 23) has no test. The final top's hold at the weight macro's input
 (case 21) and its IR drop with the partitions' power (case 8) were measured
 in its sign-off runs r16 and r17, and run r17 passes both, as does the
-release run r18 (hold +3.1 ps at FF, IR drop 1.923%).
+release run r18 (hold +3.1 ps at FF, IR drop 1.923%) and run r27 (hold
++3.2 ps at FF, IR drop 1.924%).

@@ -194,7 +194,7 @@ top (``make clock-report-top``), and flat timing of both levels
 (``make flat-timing``), on the routed databases of the run that each table
 names.
 
-Base revision (run r18, after the post-route ECO):
+Base revision (run r27, commit ``342a785``, after the post-route ECO):
 
 .. list-table::
    :header-rows: 1
@@ -206,25 +206,25 @@ Base revision (run r18, after the post-route ECO):
      - Registers in the partitions (flat timing)
      - Partition clock pins (clock report)
    * - SS
-     - 546.0
-     - 27.5
-     - 548.5 to 620.8, mean 581.9
-     - 555.7 to 640.4
-     - 346.4 to 368.3
+     - 612.1
+     - 21.0
+     - 589.1 to 675.8, mean 652.1
+     - 624.5 to 728.8
+     - 415.3 to 464.4
    * - TT
-     - 421.1
-     - 18.1
-     - 424.5 to 484.6, mean 448.8
-     - 432.1 to 504.4
-     - 272.2 to 286.8
+     - 471.4
+     - 16.2
+     - 464.6 to 521.5, mean 502.2
+     - 484.8 to 580.0
+     - 324.9 to 369.9
    * - FF
-     - 350.5
-     - 12.8
-     - 354.5 to 406.6, mean 373.5
-     - 358.9 to 426.3
-     - 227.0 to 239.0
+     - 391.6
+     - 13.3
+     - 394.0 to 433.6, mean 417.1
+     - 403.7 to 493.9
+     - 271.9 to 314.2
 
-Final revision (run r18, after the post-route ECO):
+Final revision (run r27, commit ``342a785``, after the post-route ECO):
 
 .. list-table::
    :header-rows: 1
@@ -236,34 +236,35 @@ Final revision (run r18, after the post-route ECO):
      - Registers in the partitions (flat timing)
      - Partition clock pins (clock report)
    * - SS
-     - 587.9
-     - 23.4
-     - 595.3 to 663.3, mean 626.1
-     - 611.8 to 685.0
-     - 366.1 to 395.1
+     - 610.5
+     - 40.2
+     - 601.6 to 687.3, mean 650.1
+     - 620.4 to 690.5
+     - 375.6 to 402.4
    * - TT
-     - 452.4
-     - 16.9
-     - 458.6 to 501.6, mean 481.8
-     - 476.1 to 543.0
-     - 288.5 to 315.3
+     - 468.9
+     - 29.0
+     - 468.0 to 527.0, mean 499.4
+     - 479.5 to 534.1
+     - 292.9 to 308.2
    * - FF
-     - 375.8
-     - 13.0
-     - 381.1 to 417.8, mean 400.2
-     - 395.2 to 461.4
-     - 241.6 to 268.0
+     - 388.6
+     - 22.4
+     - 389.5 to 434.5, mean 413.8
+     - 397.9 to 447.8
+     - 244.3 to 255.9
 
-The weight-table macros arrive within the top registers' range (base 569.7
-to 585.3 ps at SS, final 623.0 to 627.9 ps). The port-register skew limit in
-functional mode is 44.4 ps, 5% of the period; the tops meet it with 27.5 ps
-(base) and 23.4 ps (final) at SS.
+The weight-table macros arrive within the top registers' range (base 649.6
+to 656.7 ps at SS, final 663.2 to 663.6 ps). The port-register skew limit in
+functional mode is 44.4 ps, 5% of the period; the tops meet it with 21.0 ps
+(base) and 40.2 ps (final) at SS. The final top's farthest port register
+from the mean is ``u_cfg_decoder/sts_data[23]``, 40.2 ps early.
 
 Every port budget counts from the clock's mean arrival at the block's port
 registers, not from the ``clk`` pin. Your clock tree must therefore deliver
 ``clk`` to the pin early by that mean arrival, so that the block's port
 registers are clocked together with the registers of its neighbours. The
-insertion grows by about 200 ps from FF to SS, and all of that growth is in
+insertion grows by about 220 ps from FF to SS, and all of that growth is in
 cells, because the kit's one extraction rule set gives a wire the same delay
 at every corner. Balance the chip's side with cells too, or a branch that
 matches at one corner will be early at another.
@@ -514,8 +515,7 @@ Note these properties of the views:
   every input arc. Your timer applies your own drivers.
 * The models carry no on-chip variation and no source latency: the
   timing-model writer leaves the derates out. Apply your own derates; they
-  reach the arcs, not the paths inside them. Since commit ``ad45937`` (after
-  the release), the partition's views add a hold guard band for that OCV to every hold check (23, 18 and 15 ps at slow,
+  reach the arcs, not the paths inside them. Since commit ``ad45937``, the partition's views add a hold guard band for that OCV to every hold check (23, 18 and 15 ps at slow,
   typical and fast: 5% of the partition's longest clock tree path and of its
   input paths), since flat timing of run r18 read a partition input 14.1 ps
   worse at FF than the top's sign-off on unguarded views (recorded in run
@@ -595,12 +595,14 @@ the first estimate after the reload.
 What is not signed off
 ----------------------
 
-All four levels and revisions pass sign-off (``SIGNOFF PASS``) in the
-release run r18 (``make signoff`` from a clean checkout: 29 checks for
-each partition, 29 for each top), and ``signoff run --release`` passes on
-all four of its databases (29, 29, 30 and 30 checks). The project's own
-checks pass on them, scan, sample-bus stages, clock reports and the
-revision comparison at both levels, with one exception. Open:
+All four levels and revisions pass sign-off (``SIGNOFF PASS``) in run r27,
+``make signoff`` of commit ``342a785`` from a clean checkout in one call:
+28 checks for each partition and 29 for each top, with the record check not
+applicable under ``--record``. The project's own checks pass on its routed
+databases: the floorplan check, scan shift, sample-bus stages, clock
+reports, flat timing of both revisions (base setup +17.0 ps at SS and hold
++1.9 ps at FF; final +44.5 ps and +3.2 ps) and the revision comparison at
+both levels. Open:
 
 .. list-table::
    :header-rows: 1
@@ -608,24 +610,18 @@ revision comparison at both levels, with one exception. Open:
    * - Level, revision
      - Item
      - Figure
-   * - Both levels, final
-     - flat timing (both netlists and SPEF in one timer session), setup at
-       SS and hold at FF
-     - setup -5.2 ps on 1 endpoint (``cfg_data[9]`` into
-       ``u_cfg_queue/entry_q[73]``; the top's sign-off meets it by 9.74 ps,
-       and flat timing's port reference arrives 15.0 ps after the top's
-       own); hold -1.1 ps on 1 (``u_part_bus/g_part[0].wdata_q[7]`` into
-       ``u_part0/u_regs/wdata_q[7]``). Every other corner and mode passes,
-       and the base revision passes at all (setup +8.3 ps, hold +4.1 ps)
    * - Whole flow
      - ``make signoff`` from a clean checkout within 5 h
-     - about 7 h 10 min counted without the stop that split run r18 in two;
-       the two tops' routers take turns, and each top needs one
-       post-route ECO round for hold (run r19 traces its cause)
+     - 6 h 46 min in run r27; the two tops' routers take turns, and each
+       top needs one post-route ECO round for hold
+   * - Partition, both
+     - utilization after global placement
+     - 45.93% (base) and 49.73% (final) against 51% and 55%; the routed
+       partitions meet their targets (50.11% and 54.66%)
 
-An integrator who times the final revision flat should expect those two
-paths; the budgets in this note hold for the top as its own sign-off sees
-it, against the mean clock arrival at the top's own registers.
+The base revision's flat hold margin is +1.9 ps at FF. Where your own hold
+margin into or out of the block is small, time it with the netlists and
+SPEF of both levels.
 
 Every timing figure on a path through a macro is an estimate, as noted under
 Hand-off files. The antenna check is reported as not applicable by sign-off

@@ -256,8 +256,13 @@ exactly two stages. In the release run r18 every one of these checks
 passed again on both revisions' routed netlists, and ``make scan-broken``
 (a chain tied low) and ``make scan-en-pulse`` (a one-cycle ``scan_en``
 pulse) failed as they must on the routed partitions; ``make scan-bypass``
-was run on the placed netlists only. The simulation is two-state and has no
-delays, so it shows neither unknown values nor shift hold timing, and it uses
+was run on the placed netlists only. In run r27 (``make signoff`` of
+commit ``342a785``) the scan shift of all chains and the sample-bus stages
+passed again on both revisions' routed netlists at both levels, and the
+chain tied low (``make scan-broken``), the one-cycle ``scan_en`` pulse
+(``make scan-en-pulse``) and the cut sample-bus bits failed as they must
+on the routed partitions; ``make scan-bypass`` is not part of ``make
+signoff`` and was not run. The simulation is two-state and has no delays, so it shows neither unknown values nor shift hold timing, and it uses
 one random start state.
 
 Known weaknesses
