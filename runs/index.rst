@@ -320,3 +320,13 @@ where the stage has no global or detailed route.
      - 0 after each level's route
      - final top: 95 hold cells in the global route's repair session
      - ``r26_signoff_run.rst``
+   * - r27
+     - both levels, base and final
+     - ``make signoff SIGNOFF_RECORD=1`` from a clean clone of ``342a785``, one call, 6 h 46 min, exit status 0: **SIGNOFF PASS** on both partitions and both tops; floorplan check, scan shift, sample-bus stages, clock reports, flat timing of both revisions and the revision comparison pass; the final top's first ECO attempt stopped on ``DRT-1231``, attempt 2 clean; both tops' second ECO round passes through
+     - sign-off: partition base +6.8 ps, final +44.9 ps (as in run r25); top base +48.9 ps, final +45.9 ps; flat timing base +17.0 ps, final +44.5 ps
+     -
+     - sign-off: partition base +5.9 ps, final +3.5 ps; top base +1.9 ps, final +3.2 ps at FF; flat timing base +1.9 ps, final +3.2 ps; tops' extraction before the ECO +0.77 ps (base), -13.41 ps (final, ``u_ram_odd`` ``addr_in[0]``)
+     - 0
+     - 0 after each level's route and ECO; DRC 0 on all four
+     - tops: 2,016 (base) and 95 (final) hold cells in the global route's repair session; ECO round 1: 42 (base) and 16 (final) cells
+     - ``r27_signoff_run.rst``

@@ -32,34 +32,34 @@ foe_part-final,wire_length_um,167170
 foe_top-base,bench_estimate_cycles,1796
 foe_top-base,bench_lanes,4
 foe_top-base,bench_pass_cycles,141
-foe_top-base,cell_area_um2,3912.6
+foe_top-base,cell_area_um2,4134.19
 foe_top-base,core_area_um2,68704.7
 foe_top-base,die_area_um2,69370.1
 foe_top-base,estimate_cycles_times_lanes,7184
 foe_top-base,excepted_endpoints,0
 foe_top-base,exceptions,2
-foe_top-base,hold_slack_ns,0.004137
+foe_top-base,hold_slack_ns,0.001928
 foe_top-base,pass_cycles_times_lanes,564
 foe_top-base,period_ns,0.888
-foe_top-base,power_mw,300.134
-foe_top-base,setup_slack_ns,0.016555
-foe_top-base,synth_cells,19966
-foe_top-base,timed_endpoints,26876
-foe_top-base,wire_length_um,441700
+foe_top-base,power_mw,301.559
+foe_top-base,setup_slack_ns,0.048937
+foe_top-base,synth_cells,19983
+foe_top-base,timed_endpoints,26880
+foe_top-base,wire_length_um,441243
 foe_top-final,bench_estimate_cycles,1796
 foe_top-final,bench_lanes,4
 foe_top-final,bench_pass_cycles,141
-foe_top-final,cell_area_um2,3928.6
+foe_top-final,cell_area_um2,3951.98
 foe_top-final,core_area_um2,68704.7
 foe_top-final,die_area_um2,69370.1
 foe_top-final,estimate_cycles_times_lanes,7184
 foe_top-final,excepted_endpoints,0
 foe_top-final,exceptions,2
-foe_top-final,hold_slack_ns,0.003088
+foe_top-final,hold_slack_ns,0.003166
 foe_top-final,pass_cycles_times_lanes,564
 foe_top-final,period_ns,0.888
-foe_top-final,power_mw,302.522
-foe_top-final,setup_slack_ns,0.009739
-foe_top-final,synth_cells,19972
-foe_top-final,timed_endpoints,27132
-foe_top-final,wire_length_um,440036
+foe_top-final,power_mw,302.938
+foe_top-final,setup_slack_ns,0.045941
+foe_top-final,synth_cells,19989
+foe_top-final,timed_endpoints,27136
+foe_top-final,wire_length_um,440222
