@@ -330,3 +330,13 @@ where the stage has no global or detailed route.
      - 0 after each level's route and ECO; DRC 0 on all four
      - tops: 2,016 (base) and 95 (final) hold cells in the global route's repair session; ECO round 1: 42 (base) and 16 (final) cells
      - ``r27_signoff_run.rst``
+   * - r28
+     - both levels, base and final
+     - ``make signoff SIGNOFF_RECORD=1`` from a clean clone of ``a0353b6``, started 14:20 UTC: base partition routed (0 markers), final partition in its detailed route; both tops placed; killed at 16:28 (2 h 07 min) when the kernel ended the base partition's ECO session (11.8 GB) for lack of memory, with run r27's record and release sign-offs running beside it; nothing signed off, none of the run's new flow changes reached
+     -
+     -
+     -
+     -
+     -
+     -
+     - (this row only)

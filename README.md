@@ -13,8 +13,8 @@ final revision adds a 512-bit bin-exclusion mask in each partition.
 ![Partition, base revision, routed](doc/images/foe_part_base_final.png)
 
 *The partition `foe_part` (base revision) on the frozen outline, routed and
-finished after the post-route ECO (run r16; the release run r18 rebuilt the
-same database byte for byte), drawn from its final database by
+finished after the post-route ECO in run r27 (commit `342a785`), drawn from
+its final database by
 `scripts/layout_picture.py`. Cells are coloured by unit, the four averaging
 macros are outlined at the west and east edges, buffers, taps and fill are
 light grey, and the pins are red. The two sample-bus stages sit in the narrow
@@ -24,7 +24,7 @@ is drawn the same way in `doc/images/foe_part_final_final.png`.*
 ![Top, base revision, routed](doc/images/foe_top_base_final.png)
 
 *The top `foe_top` (base revision), routed and finished after the post-route
-ECO in the release run r18, drawn the same way. The final revision's top
+ECO in run r27, drawn the same way. The final revision's top
 from the same run is in `doc/images/foe_top_final_final.png`. The four partitions
 stand in a row along the north edge, and the strip below them holds the
 weight macros and the top's own logic.*
@@ -36,20 +36,41 @@ outline (`doc/images/foe_part_base_routed.png`,
 
 ## Status
 
-**Release 1.0 is commit `fc072e7`.** Both levels of both revisions are
-signed off (`SIGNOFF PASS`) in the `make signoff` of run r18 from a clean
-checkout, and the project's own checks pass on the run's routed databases
-(scan shift through every chain, the sample bus's two stages, clock
-reports, flat timing of the base revision, and the revision comparison at
-both levels) except flat timing of the final revision, which misses setup
-by 5.2 ps at SS and hold by 1.1 ps at FF, each on one endpoint (What is
-open). The release bars (`signoff run --release`) pass on all four of that
-run's databases (29, 29, 30 and 30 checks). Run r18 printed each routed
-level's utilization and SLVT share (`make report-part`, `make report-top`)
-but no check judged them then; the figures are within their targets (table
-below).
+**Commit `342a785` is signed off** in run r27 (`runs/r27_signoff_run.rst`):
+`make signoff SIGNOFF_RECORD=1` from a clean clone with an empty `build/`,
+in one call from 02:35 to 09:21 UTC (6 h 46 min), with exit status 0. All
+four sign-offs give **SIGNOFF PASS** (28 checks for each partition, 29 for
+each top; the record check is not applicable under `--record`), and every
+check of the project's own passed on the run's routed databases: the
+floorplan check on both levels' final databases with its bad copies, scan
+shift through every chain with its broken copies, the sample bus's two
+stages, clock reports, flat timing of both revisions and the revision
+comparison at both levels. It is the first `make signoff` that ran from a
+clean checkout to its end in one call.
 
-The floorplan check (`flow/scripts/check_floorplan.tcl`) now runs in
+**Release 1.1 is commit `342a785`**, from run r27. The release bars
+(`signoff run --release`) pass on all four of the run's databases (29, 29,
+30 and 30 checks), run from a checkout of `342a785` after the tops'
+record rows had been written again from the same databases (the run's own
+copy of `runs/signoff.csv` was lost with its clone; `runs/r27_signoff_run.rst`).
+`make handoff` has not been run on these databases; it builds the
+hand-off sets from them on request.
+
+| Level, revision | `make signoff` of run r27 | `--release` on run r27's databases | Open |
+|---|---|---|---|
+| `foe_part` base | **SIGNOFF PASS**, 28 checks; figures equal to runs r25 and r26 | **SIGNOFF PASS**, 29 checks | nothing |
+| `foe_part` final | **SIGNOFF PASS**, 28 checks; figures equal to runs r25 and r26 | **SIGNOFF PASS**, 29 checks | nothing |
+| `foe_top` base | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | nothing |
+| `foe_top` final | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | nothing |
+
+Open for the design as a whole: the time of `make signoff`, 6 h 46 min
+against the 5 h aimed at, and the partition's utilization after global
+placement, short of a target that the routed partitions meet (What is
+open). Flat timing, which release 1.0 (commit `fc072e7`, run r18) missed
+on the final revision by 5.2 ps of setup and 1.1 ps of hold, passes on
+both revisions in run r27.
+
+The floorplan check (`flow/scripts/check_floorplan.tcl`) runs in
 `make signoff` on the final databases of both levels and both revisions,
 with its bad copies on each revision's partition (`make check-part-bad`).
 It fails the revision's checks when the partition's utilization is more
@@ -58,237 +79,45 @@ of a level's cells are SLVT, or when a pin is off its edge, a macro faces
 the wrong way, a row enters a macro's keep-out, a pin or signal wire runs
 above the level's top layer (M6 in the partition, M7 in the top), or a scan
 chain is broken. The top has no utilization target, so its figure is
-printed and not judged. No whole `make signoff` has run the check yet. On
-the placed partition in CI it judges utilization too. The base partition
-reads 45.93% after global placement (`make ci-flow` of commit `1ccb866`),
-short of a target that is set for the routed partition with its clock tree
-and hold buffers (50.09% after route on the same flow). That miss is listed
-in `signoff/pending` (`placed-utilization`), and the check reports it as
-MISS while it is listed. Any other utilization miss fails, and so does the
-row once the placed figure meets the target.
+printed and not judged. In CI it runs on the placed base partition, where
+it judges utilization too: 45.93% after global placement (`make ci-flow`
+of commit `1ccb866`), a miss listed in `signoff/pending`
+(`placed-utilization`) that the check reports as MISS while it is listed.
+Any other utilization miss fails, and so does the row once the placed
+figure meets the target.
 
-Run r18 started `make signoff` in a clean clone of commit `bc44981` with an
-empty `build/` (15:01 UTC) and ran in two parts: a stop of the machine cut
-it at 4 h 42 min, in the base top's first post-route ECO round, and `make
-signoff SIGNOFF_RECORD=1` went on in the same tree, fast-forwarded to
-commit `027b245`, whose commits change no input of a build step (make found
-every finished step's content sum unchanged and redid none). The second
-part ran the tops' finish from its start, every sign-off and the checks.
-The checks stopped on two faults of their own orchestration (the two
-revisions' scan checks in one work folder, and the `scan_en` pulse check
-started beside the simulation build it reuses), fixed in commit `fc072e7`,
-which changes `mk/signoff.mk` only; `make signoff-checks` then ran every
-check and the revision comparison on the run's databases. The build steps
-of `bc44981`, `027b245` and `fc072e7` are the same, and the commits after
-`fc072e7` add records, documents and a probe that no build step reads.
-`make handoff` built both revisions' hand-off sets from the run's routed
-databases (32 files and a manifest each).
+**The head of `main` is not `342a785`.** After it come documents, records
+and probes, and three flow changes that no whole run has used yet: the ECO
+and routing-repair sessions take the router lock around their router call
+only (`f768db6`, `dfbe480`); the top's global route session holds the
+weight macros' address and write-enable inputs 25 ps further from a hold
+miss (`6765777`); and each ECO round takes the wiring off the nets that
+meet a pin on its own M2 strap away from the pin's access points
+(`a0353b6`). All three aim at the run time and at the router stop of run
+r27's final top (What is open). Run r28, `make signoff
+SIGNOFF_RECORD=1` of `a0353b6` from a clean clone, started at 14:20 UTC
+and ended at 16:28 (2 h 07 min) before any of the three changes acted: the
+kernel killed the base partition's post-route ECO session (11.8 GB) when
+the machine's 47 GB were full, since the record and release runs of run
+r27's databases ran beside it. It is recorded only in the runs table.
 
-| Level, revision | `make signoff` of run r18 | `--release` on run r18's databases | Open |
-|---|---|---|---|
-| `foe_part` base | **SIGNOFF PASS**, 29 checks in the first part; 28 and the record check (not applicable under `--record`) in the second; figures equal to run r16's | **SIGNOFF PASS**, 29 checks | nothing |
-| `foe_part` final | **SIGNOFF PASS**, the same | **SIGNOFF PASS**, 29 checks | flat timing of the final revision, both levels together (What is open) |
-| `foe_top` base | **SIGNOFF PASS**, 29 checks and the record check (not applicable under `--record`) | **SIGNOFF PASS**, 30 checks | nothing |
-| `foe_top` final | **SIGNOFF PASS**, the same | **SIGNOFF PASS**, 30 checks | flat timing of the final revision, both levels together (What is open) |
-
-What the release misses: flat timing of the final revision, by 5.2 ps of
-setup at SS on one `cfg_data` input path and 1.1 ps of hold at FF on one
-path into partition 0 (the sign-offs of both its levels pass, and so does
-the base revision's flat timing); and the time of `make signoff`, about
-7 h 10 min from a clean checkout counted without the stop, against the 5 h
-aimed at (What is open).
-
-**The flow at the head of `main` is not the release's**, and no
-`make signoff` of it has yet run from start to end. Since commit `ad45937`
-the partition's views carry a hold guard band and the top's flow
-constraints time its inputs later than their budgets (run r21); since
-`e862a8a` the top's global route step ends in a repair session of its own
-(run r22); since `d7f15cd` and `6d4bb77` the post-route ECO retries a
-router stop in a new session, repairs hold only where it is missed, and
-counts the port delays from the register that sign-off counts them from;
-since `885445b` the inputs are timed 35 ps late in the flow (run r22,
-below); since `2aa343a` and `7070e38` a round that repairs hold also takes
-the endpoints within 2 ps of missing it, and holds each endpoint to the
-margin by a minimum delay on that endpoint rather than by extra hold
-uncertainty on its register's clock pin (run r24, below; run r25 took
-it through both tops' first round, and no run has yet ended).
-
-Run r25, `make signoff SIGNOFF_RECORD=1` from a clean clone of `e7a7bec`
-(record `runs/r25_signoff_run.rst`), the first whole run of the changed
-ECO, gave **SIGNOFF PASS** on both partitions (2 h 06 min into the run;
-base setup +6.8 ps, hold +5.9 ps; final +44.9 ps and +3.5 ps; recorded in
-`runs/signoff.csv`) and routed both tops to 0 markers (3 h 29 min). The
-base top's first ECO round repaired 14 endpoints with 48 cells, routed to
-0 markers and ended at setup +15.31 ps, hold +2.94 ps at FF with no slew
-violator, so its second round would pass through. The final top's round
-(5 hold buffers) stopped on `DRT-1231` in its first two attempts: on the
-same pin and iteration as in run r24, on the same database, and then on
-another untouched pin, while carrying 150 to 170 router markers through
-its iterations, and routed clean in the third (after setup +9.99 ps, hold
-+1.62 ps at FF). Both tops were built at 5 h 21 min; the run was stopped at 08:17 UTC, 5 h 56 min into the run,
-with both tops' sign-offs still running (every sign-off check that had
-reported on them had passed) and flat timing and the revision
-comparison not yet run; the scan shift simulations and the sample-bus
-stages passed on both revisions' partitions and tops.
-
-Run r24, `make signoff SIGNOFF_RECORD=1` from a clean clone of `64bcf8f`
-(record `runs/r24_signoff_run.rst`), gave **SIGNOFF PASS** on both
-partitions (2 h 05 min into the run; base setup +2.4 ps, hold +5.9 ps;
-final +44.9 ps and +3.5 ps, as in run r18; recorded in `runs/signoff.csv`)
-and routed both tops to 0 markers (3 h 51 min). It was stopped in the
-tops' first ECO round: the final top's router stopped once more on
-`DRT-1231` (a scan-enable pin on a net the round had not changed), and
-the base top's round took 316 cells because one missed partition input
-put extra hold uncertainty on `u_part0/clk`, which the change in
-`7070e38` removes. Neither top was signed off in run r24, and its own
-checks (flat timing, scan, sample-bus stages, utilization, revision
-comparison) did not run. A round of the changed ECO (`7070e38`) on run
-r24's routed base top, outside `make signoff`, repaired 11 endpoints
-(4 missing, 7 within 2 ps) with 49 cells, routed to 0 markers in 36 min,
-and ended at setup +14.42 ps, hold +2.35 ps at FF and no slew violator on
-the extraction (flow constraints), so a second round would pass through;
-that database was not signed off.
-
-Run r22, `make signoff SIGNOFF_RECORD=1` from a clean clone of `e862a8a`
-(record `runs/r22_grt_session_run.rst`), gave `SIGNOFF PASS` on both
-partitions (figures equal to run r18's) and routed both tops clean, and
-ended at 5 h 22 min when the final top's ECO route left 218 markers. Its
-databases then went on outside `make signoff`: the final top finished on
-`d7f15cd`, both tops were signed off without `--record`, and both
-revisions' own checks ran. None of this is a sign-off of the head's flow:
-
-| Level, revision | Run r22 (`e862a8a`; final top's ECO on `d7f15cd`) | Open |
-|---|---|---|
-| `foe_part` base | **SIGNOFF PASS**, 28 checks, the record check not applicable under `--record` | nothing |
-| `foe_part` final | **SIGNOFF PASS**, the same | nothing |
-| `foe_top` base | SIGNOFF FAIL on the record check alone: cell area 4,114.2 um2 against the recorded 3,912.6 (hold buffers); setup +30.2 ps, hold +4.7 ps, 29 checks pass | flat timing -0.3 ps at SS on one input (the fix, `885445b`, passes flat timing in run r23 but has not been through a whole run) |
-| `foe_top` final | SIGNOFF FAIL: hold -3.87 ps at FF on `cfg_data[17]`, which the ECO counted from another register (fix in `6d4bb77`, not yet run through); setup +37.3 ps past the record's tolerance | the same |
-
-Flat timing of the final revision passes in run r22 (setup +24.9 ps,
-hold +3.5 ps, every corner and mode), and that of the base revision in
-run r23, which built the base top again on `885445b` (inputs 35 ps late)
-on run r22's partition: setup +24.7 ps, hold +1.8 ps (record
-`runs/r23_base_top_inputs.rst`; that top was not signed off); the scan shift simulations, the
-sample-bus stages, the `scan_en` pulse check and the revision comparison
-pass on both revisions' databases of that run.
-
-Changed in run r22 (record `runs/r22_grt_session_run.rst`):
-
-- The top's global route step ends in `flow/scripts/grt_hold_top.tcl`, a
-  session that routes the placed netlist again and repairs setup to 10 ps
-  and hold (on 0.7 of the capacitance, then on the flow's estimate) after
-  the hook's clock-pin repair, which no repair can follow in the hook's
-  session. The routed tops' extraction then read setup -0.86 and -0.68 ps,
-  hold +4.39 and -7.54 ps at FF (final, base; run r21: -3.26 ps hold on
-  the final, -6.49 ps setup and -9.01 ps hold on the base).
-- The post-route ECO repairs hold only at the endpoints that miss it, to
-  the flow's 12 ps there, and `repair_design` only when a limit is missed:
-  15 cells on the final top where the stage had added 99.
-- A round whose router stops on a pin without access point (`DRT-1231`,
-  which recurred on the same pin of the final top) starts again in a new
-  session from the database written before routing, since a second router
-  call in one session kept the first one's markers.
-- The ECO reads the constraints again after each extraction, so that the
-  port delays count from the register that sign-off chooses.
-- The flow times the top's inputs 35 ps late (was 20): flat timing's port
-  reference came 29.9 ps after the top's own in the base revision.
-
-Changed in run r21, for the open items below (record
-`runs/r21_closure_run.rst`):
-
-- Flat hold at FF: the partition's views carry no OCV, since the
-  timing-model writer leaves the derates out, so the view's hold arc misses
-  5% of the partition's clock tree and of the input path; flat timing read
-  `u_part0/cfg_wdata[7]` at -1.1 ps where the top's sign-off on the views
-  read +13.0 ps. Each view now adds 23, 18 and 15 ps (slow, typical, fast)
-  to every hold check, which the top's flow and sign-off both read.
-- Flat setup at SS: flat timing's port reference arrived 15.0 ps after the
-  top's own; the top's flow constraints now time every input's latest
-  arrival 20 ps after its budget. The sign-off constraints keep the budgets.
-- The tops' ECO rounds: the top's global route step now ends in
-  `flow/scripts/grt_repair_top.tcl`, a hold repair on 0.7 of the layer
-  capacitance (run r20's trial) and then the ECO's clock-pin repair on the
-  estimate. In run r21 both tops still needed an ECO route: the final top
-  missed hold by 3.26 ps at FF from a register that the clock repair moved
-  after the hold repair, and the base top's extraction read setup -6.49 ps
-  at SS, hold -9.01 ps at FF at the weight table and one clock pin at
-  64.3 ps.
-- `make signoff` starts each revision's checks once both tops are built,
-  beside the sign-offs.
-
-Changed in runs r18 to r20, for the time of `make signoff`:
-
-- `make signoff` is a pipeline per revision, the two side by side: the
-  top's floorplan and placement run while its partition routes, on early
-  views of the placed partition (its LEF, which is the same file from any
-  stage after the grid, and slow and fast Liberty); the partition's
-  sign-off runs while its top builds; each revision's own checks follow its
-  top's sign-off. In the clean run the tops were placed 15 minutes into the
-  partitions' routes.
-- The top's router takes 14 threads while it holds the lock: the final top
-  routed in 53.5 minutes beside other work and the base top in 40.9 alone,
-  against 74 and 82 at 8 threads (run r17). Measured on the routed top, the
-  router's memory follows the work units it has gone through and not its
-  threads (11.1 GB after 442 units at 4 threads, 11.5 GB after 435 at 8),
-  so the two tops' routers still cannot run side by side.
-- A clean parallel make stopped at the partition's floorplan, whose
-  `1_synth.sdc` input had no rule; it has one now. The checks' two faults
-  above are fixed (commit `fc072e7`).
-- Run r19 traced the tops' post-route hold misses, which cost each top an
-  ECO round of 46 to 54 minutes on the router's lock, to the estimate after
-  global route: the routes are as long as it says, but a lone wire's
-  capacitance in the extraction is about 0.6 of a crowded one's, and the
-  top's layer setup, fitted to its long bus nets for setup and slew, gives
-  the worst hold path's two nets 15.2 and 39.1 fF where the extraction
-  gives 9.0 and 21.7 fF. The data path is 23.5 ps faster than the repair
-  saw, the whole gap. An estimate at 0.7 of that capacitance flags every
-  endpoint that misses on the extraction.
-- Run r20 tried a hold repair on that lower estimate after global route, on
-  the final top of run r18 outside the flow: 530 more hold buffers, and the
-  routed, extracted top then reads hold +26.27 ps at SS and +5.51 ps at FF
-  (run r18: -20.74 and -11.78 ps), setup +12.85 ps, no slew violator. The
-  clock leaf that routing stretches at `u_bisection` still reads 68.3 ps
-  against the ECO's 60 ps clock-pin limit, so its ECO round would still
-  route. The trial's scripts (`scripts/hold_trial.sh` and the
-  `flow/scripts/hold_trial_*.tcl` it runs) are used by no flow step; no
-  flow file was changed.
-
-Fixed at their cause in run r17:
-
-- Final top hold at FF, -0.74 ps to +3.6 ps: the post-route ECO's hold
-  repair had credited a new hold buffer with at least 27.1 ps (its estimate
-  of the buffer's two new nets) where the extraction gives 14.4 ps. The ECO
-  now runs in rounds, each in a session of its own on the one before's
-  database (`ECO_ROUNDS` = 2), so that a second round repairs on the
-  extraction of the first; on the final top it added 10 hold buffers.
-- Final flat timing, setup -1.3 ps to +6.1 ps at SS: the port budgets count
-  from the mean clock arrival at the registers, which flat timing takes over
-  the partitions' registers too (reference 630.1 ps at SS) and the top's
-  sign-off over its own only (623.0 ps). The top's ECO now aims its setup
-  repair 10 ps above zero.
-- `make signoff` builds the revisions side by side, and a top's router
-  peaks at up to 25.5 GB of the machine's 47: the two tops' routers now take
-  turns on a lock. The partition views' content sum differed from itself on
-  every run, which wrote the views again each time; it no longer does.
-
-The figures below come from run r18, the release run (`make signoff` of
-commit `bc44981`, finished on `027b245`, checks on `fc072e7`, the same build
-steps), unless they name another run; they are recorded in `runs/`. Both
-partitions came out of it with every sign-off figure equal to run r16's.
+The figures below come from run r27 (`make signoff` of commit `342a785`)
+and are recorded in `runs/` and `runs/signoff.csv`, unless they name
+another run.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 888 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | partition base +10.4 ps, final +44.9 ps; top base +16.6 ps, final +9.7 ps (sign-off, routed, extracted); flat timing base +8.3 ps, final -5.2 ps on one endpoint (What is open) at SS | r18 |
-| Hold at FF, 8 ps uncertainty | partition base +10.2 ps, final +3.5 ps; top base +4.1 ps, final +3.1 ps (sign-off); flat timing base +4.1 ps, final -1.1 ps on one endpoint (What is open) | r18 |
-| Clock pin slew at most 60 ps at TT; port registers within 44.4 ps of their mean | partition base slew 24.2 ps, skew 34.3 ps; final 24.2 ps, 23.1 ps; top base slew 50.0 ps, skew 27.5 ps; top final slew 39.3 ps, skew 23.4 ps | r18 |
-| Pass at most 160 cycles, estimate at most 2,000 (four lanes) | 141 and 1,796 cycles | testbench `test=workload` |
-| About 22,000 cells a partition, 14,000 in the top (four lanes) | partition base 29,837 cells routed with 4,162 buffers and 2,897 scan flops (36% over the estimate with `LANES` = 4); final 31,457 with 4,233 buffers; top base 27,056 with 8,275 buffers, final 27,227 with 8,444 | r18 |
-| Partition utilization 51% base, 55% final, on one outline (final database) | base 50.14%, final 54.66% on their routed databases | r18 |
-| SLVT at most 35% of cells | partition base 24.6%, final 24.2%; top base 8.9%, final 8.9% | r18 |
-| Static IR drop: 0.75% in a partition, 2.25% in the top | partition base 0.380%, final 0.381% (worst rail); top base 1.905% (300.1 mW), final 1.923% (302.5 mW), the partitions' power counted | r18 |
-| Sample bus through exactly two register stages | all 256 bits of both routed partitions (`make sample-stages`); all 1,024 bits of both routed tops (`make sample-stages-top`) | r18 |
-| Scan: every flop on one of 8 chains a level | partition base 8 chains of 362 or 363 flops, final 430 or 431, each ending in a port buffer, shifted through in simulation of both routed partitions; all 40 chains shifted through in simulation of both routed tops | r18 |
-| Outline about 2.2:1, channels at most 12 um | 393.768 x 176.170 um (2.24:1), 6 um channels; the two revisions are equal in outline, rows, pins, macros, grid and tracks at both levels on their routed databases (`make compare-revisions`) | r18 |
+| Core clock 888 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | partition base +6.8 ps, final +44.9 ps; top base +48.9 ps, final +45.9 ps (sign-off, routed, extracted); flat timing base +17.0 ps, final +44.5 ps at SS | r27 |
+| Hold at FF, 8 ps uncertainty | partition base +5.9 ps, final +3.5 ps; top base +1.9 ps, final +3.2 ps (sign-off); flat timing base +1.9 ps, final +3.2 ps | r27 |
+| Clock pin slew at most 60 ps at TT; port registers within 44.4 ps of their mean | partition base slew 24.2 ps, skew 27.9 ps; final 24.2 ps, 23.1 ps; top base 36.6 ps, 21.0 ps; top final 45.0 ps, 40.2 ps (sign-off, SS skew) | r27 |
+| Pass at most 160 cycles, estimate at most 2,000 (four lanes) | 141 and 1,796 cycles (sign-off testbench) | r27 |
+| About 22,000 cells a partition, 14,000 in the top (four lanes) | partition base 29,806 cells routed with 4,131 buffers and 2,897 scan flops (35% over the estimate with `LANES` = 4); final 31,457 with 4,233 buffers; the top's own logic 19,983 (base) and 19,989 (final) cells after synthesis (43% over its estimate), routed 29,971 with 11,176 buffers (base) and 27,558 with 8,743 (final) | r27 |
+| Partition utilization 51% base, 55% final, on one outline (final database) | base 50.11%, final 54.66% on their routed databases (floorplan check) | r27 |
+| SLVT at most 35% of cells | partition base 24.6%, final 24.2%; top base 7.9%, final 8.7% (floorplan check) | r27 |
+| Static IR drop: 0.75% in a partition, 2.25% in the top | partition base 0.380%, final 0.381% (worst rail); top base 1.907% (301.6 mW), final 1.924% (302.9 mW), the partitions' power counted | r27 |
+| Sample bus through exactly two register stages | all 256 bits of both routed partitions (`make sample-stages`); all 1,024 bits of both routed tops (`make sample-stages-top`) | r27 |
+| Scan: every flop on one of 8 chains a level | partition base 8 chains of 362 or 363 flops, final 430 or 431; top 8 chains of 603 or 604; shifted through in simulation of both routed partitions and all 40 chains of both routed tops | r27 |
+| Outline about 2.2:1, channels at most 12 um | 393.768 x 176.170 um (2.24:1), 6 um channels; the two revisions are equal in outline, rows, pins, macros, grid and tracks at both levels on their routed databases (`make compare-revisions`) | r27 |
 
 ## RTL freeze
 
@@ -297,113 +126,62 @@ since. At commit `fbc5568`, with run r12's flat timing and slew report as its
 reason, each partition got its own copy of the last register stage of the
 tap, pass and register buses, marked keep, since synthesis had merged them.
 At commit `5365c22` the top's period controller and configuration queue
-changed (What is open); the partitions' RTL did not.
+changed; the partitions' RTL did not. Run r27 signed off that RTL.
 The testbench, coverage (100% of lines, 98.8% of branches) and the mutants of
 both revisions were run again on that RTL, and the testbench gained a run
-that catches a mutant the new draw found (doc/verification.rst). In run
+that catches a mutant the new draw found (Verification, Mutants and coverage). In run
 r15 the `reset` run gained resets in each stage of the pass pipeline, which
 catch a surviving reset mutant; the RTL did not change.
 
 ## What is open
 
-- The period controller and queue change (``5365c22``: an estimate that
-  has not started 192 cycles after its period's last beat is dropped, every
-  period end replaces a pending estimate, `EST_CYCLES` is loaded beside a
-  restart, and `cfg_ready` closes one edge after `rst_n` falls) is signed
-  off at the partitions only, whose inputs it does not change. Run r26
-  (`runs/r26_signoff_run.rst`) signed off both partitions, routed both
-  tops with 0 markers, and was stopped in the tops' first ECO round (the
-  final top's router stopped on `DRT-1231` in attempt 1 again). The tops'
-  sign-offs, the floorplan check on final databases in `make signoff`,
-  flat timing and the revision comparison have not run on it. The
-  testbench's reset, restart and backpressure runs pass on both revisions
-  on this RTL (`scripts/bench.sh`), and the final revision's mutant draw
-  catches 29 of 30 and 20 of 20 (survivor: `u_part1.u_avg.read_enable`
-  without its reset).
-- The flow at the head of `main` is not signed off at the top: no
-  `make signoff` of it has run from start to end. Run r25 (`e7a7bec`)
-  signed off both partitions; its base top's ECO round ended clean (setup
-  +15.31 ps, hold +2.94 ps at FF on the extraction) and its final top's
-  round stopped on `DRT-1231` in two attempts and routed clean in the third, both tops were built at 5 h
-  21 min, and the run was stopped at 5 h 56 min in their sign-offs. Run r24 (`64bcf8f`)
-  signed off both partitions and was stopped in the tops' first ECO round;
-  run r22 (flow of `e862a8a`) signed off both partitions, and on its
-  databases the base top misses only the record check and the final top
-  misses hold by 3.87 ps at FF on one input (fixed in `6d4bb77`, which run
-  r24 carried but did not reach the top's sign-off with). The ECO's hold
-  repair of `2aa343a` and `7070e38` has been through one routed round on
-  run r24's base top (49 cells where the old repair took 316, clean
-  extraction after it), not through a whole run. The
-  release remains `fc072e7`.
+- Time (listed in `signoff/pending` as `run-time`). Run r27 took 6 h 46 min
+  against the 5 h aimed at. Its partitions were built at 1 h 46 min and
+  2 h 03 min (their routes slowed by the tops' placements beside them) and
+  its tops routed at 3 h 09 min and 3 h 51 min, one after the other on the
+  router lock (54 and 58 minutes at 14 threads; each router peaks near
+  24 GB of the machine's 47 GB). The final top's first ECO round then took
+  1 h 54 min for 16 cells: 1 h 12 min waiting for the lock, which its
+  sessions held from start to end, and 17 min in an attempt that the
+  router stopped on `DRT-1231`. Both tops were built at 5 h 53 min, and
+  each top's sign-off took 48 minutes.
+- The head's three flow changes after `342a785` (Status) have not been
+  through a whole run, so the head's `make signoff` is not yet known to
+  pass. Run r28, the first whole run of the head, was killed for lack of
+  memory at 2 h 07 min (Status).
 - The router stops on `DRT-1231` (a pin without access point) in the
-  tops' ECO routes: once in each of runs r22 and r24, each time on the
-  scan-enable pin of a scan flop on a net the round did not change, while
-  the router's own pin access analysis finds an access point for every
-  pin. The retry from the database written before routing routed clean in
-  run r22. In run r25 the final top's round stopped on the same pin, net
-  and iteration as in run r24 on the same database (the stop repeats
-  exactly), and its retry stopped on another untouched pin
-  (`u_loop_filter/step_q[7]` SI); that five-cell round carried 150 to 170
-  markers through the router's iterations where the base top's 48-cell
-  round fell to 0. The markers are the next thing to read; the cause is
-  not found.
-- Time (listed in `signoff/pending` as `run-time`): in run r25 both
-  partitions were signed off at 2 h 06 min and both tops routed at 3 h 29
-  min (44 and 47 minutes on the router lock); the final top's ECO round
-  then took three attempts on the lock (14, 24 and 31 minutes) around the base
-  top's round (33 minutes), both tops were built at 5 h 21 min, and the run was stopped at
-  08:17 UTC, 5 h 56 min into the run, with both tops' sign-offs (about 40 minutes each)
-  still running.
-- Time: in run r24 the final
-  top was routed at 2 h 58 min, and its first ECO round then waited 54
-  minutes for the base top's route on the router lock and stopped on
-  `DRT-1231` after 13 minutes of routing; the run was stopped at 4 h 17
-  min, still in the tops' first ECO round, since the rest could not
-  finish within the working day.
-- Time: run r22 built both partitions by 1 h 45 min and routed both tops
-  by 3 h 36 min, one after the other on the router's lock (45 and 49
-  minutes at 14 threads, 23.1 and 23.5 GB). After that each top needs an
-  ECO route of about 35 minutes on the same lock, and the final top's
-  router stopped once on `DRT-1231` (31 minutes lost before the new
-  attempt); the last top's finish and sign-off take about 50 minutes (the
-  sign-off 38 to 41 minutes at `-j 8`). A whole run is thus about 5 h 35
-  min, 6 h with one such stop, against the 5 h aimed at. What would
-  shorten it: ECO rounds that pass through (the extraction still shows
-  about 1 ps of setup, a few slew violators and the base top's
-  weight-table hold, which the global route estimate cannot see, since it
-  puts 1.4 times the extraction's capacitance on the clock trunk's nets at
-  the median), and no `DRT-1231` stop. The router sweeps the whole die in
-  every ECO round however small: run r23's second round routed 2 hold
-  cells in about 37 minutes.
-- Time in run r18: `make signoff` from a clean checkout would take about 7 h 10 min
-  counted without run r18's stop, against the 5 h aimed at. The partitions
-  are built at 1 h 52 min and 2 h 03 min; from 2 h 08 min on, the two
-  tops' routers hold the machine one after the other, since each peaks at
-  up to 25.4 GB of the 47: two routes (57 and 43 minutes at 14 threads) and
-  two ECO rounds (46 and 54 minutes); the last top's finish, sign-off
-  (about 54 minutes at `-j 8`) and the checks follow. The ECO rounds repair
-  hold misses that the repair after global route did not see (final top:
-  -11.78 ps at FF, -20.74 ps at SS, on `tap_data` inputs into
-  `u_tap_input`; base top: -15.01 ps at FF). Run r19 found the cause, the
-  estimate of lone wires' capacitance, and run r20's trial of a hold repair
-  on a lower estimate after global route removed every such miss on the
-  routed final top. Next: that repair in the flow, the stretched clock leaf
-  at `u_bisection` (68.3 ps in the trial) mended before routing, and a
-  whole `make signoff` to judge them. With the tops' ECO passing through, a
-  whole run would take about 5 h 30 min.
-- Run r18 ran in two parts around a stop of the machine, and its checks
-  after a fix of their orchestration (see Status); no `make signoff` has
-  yet run from start to end in one call.
-- Flat timing (listed in `signoff/pending`). In the release run r18 the
-  final revision missed setup by 5.2 ps at SS on `cfg_data[9]` and hold by
-  1.1 ps at FF on `u_part0/u_regs/wdata_q[7]`; run r21 traced them to
-  flat timing's later port reference and to the OCV that the partition's
-  views leave out, and changed the flow for both. In run r22 the final
-  revision passes flat timing (+24.9 and +3.5 ps), and the base revision
-  misses setup by 0.3 ps on `cfg_data[46]`: its port reference comes 29.9
-  ps after the top's own, where the flow allowed 20. Commit `885445b`
-  allows 35 ps, and the base top built again on it passes flat timing
-  (+24.7 and +1.8 ps, run r23); no whole run has used it.
+  tops' ECO routes of runs r22 and r24 to r27, always on a scan-enable or
+  scan-input pin on a net the round did not change; the next attempt,
+  which takes that net's wiring off, has routed clean each time. Run r27
+  found the cause on its final top: the net reaches the `SDFHx1` SE pin on
+  the cell's own M2 strap, and a work unit's edge cuts the strap between
+  that point and the pin's access points, so the router meets the pin in
+  a unit that holds none of them. Commit `a0353b6` takes the wiring off
+  such nets before each ECO route (784 of 30,993 routed nets on that top).
+- Hold at the tops after global route. The global route's estimate misses
+  the routed hold by up to 26.7 ps at the weight macros' address inputs,
+  where the median endpoint moves by about 1 ps (run r27), so the final
+  top's first ECO round had five endpoints to repair. Commit `6765777`
+  holds those pins 25 ps further from a miss in the global route session
+  (14 hold cells in a trial on run r27's final top). In run r27 the base
+  top's repair session added 2,016 hold cells for a hold miss of -45.56 ps
+  at FF on `u_part0`'s sample-bus inputs that only the session's own
+  global route showed, which left setup at -3.22 ps at SS on the
+  extraction for the ECO to repair. The miss is real: in the routed base
+  top `u_part0/clk` arrives at 314.2 ps at FF, 33 to 42 ps after the other
+  three partitions' clock pins, at the end of a 148 um branch of the
+  partitions' clock that the clock tree's balance step reads faster than
+  the global route and the extraction do (run r27). A leaf of its own near
+  each partition's clock pin, or a balance step on the global route's
+  estimate, would remove it; neither is tried.
+- Utilization of the placed partition (listed in `signoff/pending` as
+  `placed-utilization`): 45.93% (base) and 49.73% (final) after global
+  placement, against targets of 51% and 55% that the routed partitions
+  meet (50.11% and 54.66% in run r27). The final revision's placed
+  partition is not checked in CI, which would take about 9 minutes more.
+- The mutant draws of the RTL at `5365c22` catch 29 of 30 and 20 of 20;
+  the survivor is `u_part1.u_avg.read_enable` without its reset, which
+  cannot change any port (Verification, Mutants and coverage).
 
 ## Tools
 
@@ -426,7 +204,7 @@ own checks (constraints, macros, supplies, the floorplan check with its
 listed placed-utilization miss, and the floorplan check's bad copies),
 `signoff run --early` on both levels, and the four-state reset
 check, and ends with `ci: N passed, M failed`. It passed on commit
-`342a785` from a fresh clone with an empty `HOME`, in 28 minutes.
+`a0353b6` from a fresh clone with an empty `HOME`, in 21 minutes.
 
 ## Building
 
@@ -455,6 +233,19 @@ check, and ends with `ci: N passed, M failed`. It passed on commit
 | `make grt-repair-probe-top REV=final` | a session on the top's `5_1_grt.odb` that routes it again and sources a repair hook as the global route step does (`GRT_PROBE_PIN`, `GRT_PROBE_TAG`, `POST_GLOBAL_ROUTE_TCL` from the environment; `flow/scripts/grt_repair_probe.tcl`) |
 | `make final-top REV=base ECO_ROUNDS=1` | the finish step with one post-route ECO round instead of two |
 | `make final-top REV=base ROUTE_ECO_top=0` | the top's finish step without the post-route ECO, which runs by default at both levels (`ROUTE_ECO_part=0` leaves it out of the partition's) |
+
+No flow step, `make signoff` or CI uses the trials and probes below. Each
+ran as the run record named beside it says; the commit is the one that
+added the script, and the run's databases are that run's.
+
+| Script | What it did | Run, commit |
+|---|---|---|
+| `flow/scripts/grt_trial.tcl` (`make grt-trial-top`) | global route of the placed top before the tree, to size the strip | r06, r07; `93047f8` |
+| `flow/scripts/drt_probe.tcl`, `scripts/drt_worker_map.py` | one detailed-route pass over a routed top, with the router's memory by work unit | r18 record (on run r17's final top); `f923549` |
+| `flow/scripts/hold_probe.tcl` (`make hold-probe-top`), `scripts/spef_compare.py` | a top's worst hold endpoints on the global route's estimate and on the extraction | r19, r27; `214f8ca` |
+| `scripts/hold_trial.sh`, `flow/scripts/hold_trial_*.tcl` | the hold repair on a lower capacitance after global route, on a copy of a routed top | r20 (on run r18's final top); `cd5d294` |
+| `flow/scripts/grt_repair_probe.tcl` (`make grt-repair-probe-top`) | a repair hook tried in a session on a top's `5_1_grt.odb` | r21; `4894f40` |
+| `flow/scripts/pa_probe.tcl`, `scripts/pin_landing.py` | pin access points against the routed pins' wiring | r27; `6765777` |
 
 The partition's flow runs on 4 threads and the top's on 8, the partition's
 detailed router on 8 and the top's on 14 (the two tops' routers take turns),
